@@ -13,7 +13,7 @@ include scripts/analysis.mk
 .PHONY: all ci clean-tile ci-function ci-function-array ci-function-tile ci-model ci-floorplan ci-array-early
 all: $(LEVELS)
 
-# the test command: sign-off's function checks, the model, the project's own
+# the test command: sign-off's function checks (coverage among them), the model, the project's own
 # simulations, the tile through global placement, early sign-off of both
 # levels and the floorplan targets
 CI_BUILD := build/ci
@@ -23,10 +23,10 @@ ci-function: ci-function-array ci-function-tile
 
 ci-function-array:
 	signoff lock
-	signoff run signoff/fea_array.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_BUILD)/fea_array
+	signoff run signoff/fea_array.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/fea_array
 
 ci-function-tile:
-	signoff run signoff/fea_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_BUILD)/fea_tile
+	signoff run signoff/fea_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/fea_tile
 
 ci-model:
 	$(PYTHON) -m unittest model/test_fea_model.py
@@ -41,7 +41,7 @@ CI_TILE_VIEW_FILES := $(CI_TILE_VIEWS)/fea_tile.lef $(foreach c,ss tt ff,$(CI_TI
 
 # the top is held to its floorplan before placement, the tile after global placement
 ci-floorplan: $(CI_TILE_VIEW_FILES) $(TILE_BUILD)/global_place/fea_tile.odb $(TILE_BUILD)/floorplan/fea_tile.odb
-	$(MAKE) ARRAY_TILE_VIEWS=$(CI_TILE_VIEWS) $(ARRAY_BUILD)/pdn/fea_array.odb
+	$(MAKE) ARRAY_TILE_VIEWS=$(CI_TILE_VIEWS) $(ARRAY_BUILD)/pdn/fea_array.odb $(ARRAY_BUILD)/pdn/bumps.check
 	$(PYTHON) scripts/check_floorplan.py --top $(ARRAY_BUILD)/pdn/fea_array.odb \
 	  --tile $(TILE_BUILD)/global_place/fea_tile.odb --tile-floorplan $(TILE_BUILD)/floorplan/fea_tile.odb \
 	  --tile-utilization $(TILE_UTILIZATION) --tile-aspect $(TILE_ASPECT) \
@@ -53,3 +53,34 @@ ci-array-early: $(ARRAY_BUILD)/synth/fea_array.v $(CI_TILE_VIEW_FILES)
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
+
+# sign-off of both levels from a clean checkout
+# Both levels are built to GDS, the tile first, since the top reads its routed views and GDS.
+# Then the sign-off command runs on each level, every mode and every check, and the project's
+# own measurements run on the same databases. Every step runs even when an earlier one fails, and
+# the target fails at the end if any did; build/signoff/summary.rpt lists each step's outcome.
+SIGNOFF_STEPS := signoff-tile signoff-array slvt-final idle-power flat-timing ir-maps scan-shift-tile \
+  scan-shift-array latency xcheck array-check
+# the scan shift runs take the final netlists, with their hold buffers, and the stitched chains
+SIGNOFF_FINAL_NETLISTS := SCAN_TILE_NETLIST=$(TILE_BUILD)/final/fea_tile.v SCAN_ARRAY_NETLIST=$(ARRAY_BUILD)/final/fea_array.v
+.PHONY: signoff signoff-build signoff-tile signoff-array
+signoff-build:
+	$(MAKE) tile
+	$(MAKE) array-gds array-final-report
+
+signoff-tile:
+	signoff run signoff/fea_tile.toml -j $(THREADS)
+
+signoff-array:
+	signoff run signoff/fea_array.toml -j $(THREADS)
+
+signoff: signoff-build
+	@mkdir -p build/signoff
+	@rm -f build/signoff/summary.rpt
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL_NETLISTS) > build/signoff/$$step.log 2>&1; then result=pass; \
+	  else result=FAIL; failed=1; fi; \
+	  echo "$$result $$step (log build/signoff/$$step.log)" | tee -a build/signoff/summary.rpt; \
+	done; \
+	grep -h '^SIGNOFF' build/signoff/signoff-tile.log build/signoff/signoff-array.log | tee -a build/signoff/summary.rpt; \
+	exit $$failed

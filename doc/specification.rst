@@ -651,8 +651,18 @@ line. Each tile's clock comes from its own ``fea_clock_gate`` in the top,
 placed next to the tile's ``clk`` pin. The enable is a register that turns on
 one cycle before a beat, a program word or a drain start reaches the tile,
 stays on while any of them is in the tile, and is forced on during reset and
-for four cycles after it. Yosys infers finer gates inside both levels. The
-test enable of every gate is ``scan_en``.
+for four cycles after it. Yosys infers finer gates inside the tile. The top
+infers none, because the tree builder balances a gated branch against the
+free tree only coarsely. With inferred gates the top's leaves spread by over
+70 ps and its port registers were clocked up to 136 ps behind the mean
+arrival (run record "Top clock tree"). The test enable of every gate is
+``scan_en``.
+
+Each SRAM clock pin has a buffer of its own, fed from the register tree at
+the level that clocks the SRAM about 70 ps ahead of the registers near it.
+The SRAM inputs need 50 ps of hold and its read data changes about 200 ps
+after the edge, so the early clock saves several hold buffers on every input
+and costs the read paths nothing.
 
 Tile clock latency
 ~~~~~~~~~~~~~~~~~~

@@ -29,6 +29,11 @@ ARRAY_MAX_SUPPLY_LAYER := M9
 # clock tree and repair
 ARRAY_TILE_GATE_CELL := ICGx4_ASAP7_75t_R
 ARRAY_HOLD_MARGIN_PS := 10
+# a BUFx2 delays a scan input by about 11 ps at FF
+ARRAY_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+ARRAY_HOLD_STEP_PS := 10
+ARRAY_GATE_SPAN_UM := 60
+ARRAY_SRAM_LEAD_PS := 70
 
 # power grid
 ARRAY_BUMP_PITCH_UM := 50.0
@@ -42,7 +47,7 @@ ARRAY_SCAN_SCRIPTS := flow/common/scan_replace.tcl flow/common/scan_stitch.tcl
 
 ARRAY_SESSION_SETTINGS := PLATFORM_DIR LIBS_SS THREADS ARRAY_TILE_LIB_SS ARRAY_SRAM_LIBS
 ARRAY_SYNTH_SETTINGS := ARRAY_RTL ARRAY_BLACKBOXES ARRAY_SRAM_LIBS LIBS_SS SEQ_LIB_SS ABC_LIBS ABC_DELAY_PS \
-  ABC_DRIVER ABC_LOAD_FF DONT_USE CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TIE_HIGH TIE_LOW PORT_BUFFER
+  ABC_DRIVER ABC_LOAD_FF DONT_USE TIE_HIGH TIE_LOW PORT_BUFFER
 ARRAY_FLOORPLAN_SETTINGS := $(ARRAY_SESSION_SETTINGS) TECH_LEF CELL_LEFS ARRAY_SRAM_LEFS ARRAY_TILE_LEF SITE \
   TAP_CELL TAP_DISTANCE_UM ARRAY_CHANNEL_UM ARRAY_PIN_CHANNEL_UM ARRAY_SHARED_PIN_CHANNEL_UM ARRAY_HALO_UM
 ARRAY_PDN_SETTINGS := $(ARRAY_SESSION_SETTINGS) ARRAY_BUMP_PITCH_UM ARRAY_BUMP_SIZE_UM
@@ -50,13 +55,13 @@ ARRAY_PLACE_SETTINGS := $(ARRAY_SESSION_SETTINGS) DONT_USE MIN_ROUTING_LAYER ARR
   MIN_CLOCK_LAYER ARRAY_PLACE_DENSITY ARRAY_SCAN_CHAINS ARRAY_SCAN_MAX_LENGTH PORT_BUFFER
 ARRAY_CORNER_SETTINGS := $(ARRAY_SESSION_SETTINGS) LIBS_FF ARRAY_TILE_LIB_FF
 ARRAY_ROUTE_SETTINGS := $(ARRAY_CORNER_SETTINGS) DONT_USE MIN_ROUTING_LAYER ARRAY_MAX_ROUTING_LAYER \
-  MIN_CLOCK_LAYER ARRAY_HOLD_MARGIN_PS
+  MIN_CLOCK_LAYER ARRAY_HOLD_MARGIN_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS
 ARRAY_CTS_SETTINGS := $(ARRAY_CORNER_SETTINGS) DONT_USE MIN_ROUTING_LAYER ARRAY_MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
   CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_GATE_CELL ARRAY_TILE_GATE_CELL ARRAY_HALO_UM \
-  ARRAY_HOLD_MARGIN_PS
+  ARRAY_HOLD_MARGIN_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS
 export ARRAY_RTL ARRAY_TILE_LEF ARRAY_TILE_LIB_SS ARRAY_TILE_LIB_FF ARRAY_SRAM_LEFS ARRAY_SRAM_LIBS ARRAY_BLACKBOXES
 export ARRAY_CHANNEL_UM ARRAY_PIN_CHANNEL_UM ARRAY_SHARED_PIN_CHANNEL_UM ARRAY_HALO_UM
-export ARRAY_TILE_GATE_CELL ARRAY_HOLD_MARGIN_PS ARRAY_MAX_ROUTING_LAYER ARRAY_MAX_SUPPLY_LAYER ARRAY_BUMP_PITCH_UM ARRAY_BUMP_SIZE_UM ARRAY_PLACE_DENSITY
+export ARRAY_TILE_GATE_CELL ARRAY_HOLD_MARGIN_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_MAX_ROUTING_LAYER ARRAY_MAX_SUPPLY_LAYER ARRAY_BUMP_PITCH_UM ARRAY_BUMP_SIZE_UM ARRAY_PLACE_DENSITY
 
 array_env := BUILD_DIR=$(ARRAY_BUILD) SDC=$(ARRAY_SDC) SCAN_CHAINS='$(ARRAY_SCAN_CHAINS)' \
   SCAN_MAX_LENGTH=$(ARRAY_SCAN_MAX_LENGTH)
@@ -79,6 +84,16 @@ $(ARRAY_BUILD)/pdn/fea_array.odb: $(ARRAY_BUILD)/pdn/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/pdn/pdn.log,flow/fea_array/pdn.tcl,$(array_env))
 $(ARRAY_BUILD)/pdn/fea_array.bumps.toml: $(ARRAY_BUILD)/pdn/fea_array.odb
 
+# The sign-off configuration includes a committed copy of the bump feed points, which must equal
+# the ones that the grid stage writes.
+ARRAY_BUMPS := signoff/fea_array.bumps.toml
+$(ARRAY_BUILD)/pdn/bumps.check: $(ARRAY_BUILD)/pdn/fea_array.bumps.toml $(ARRAY_BUMPS)
+	@cmp -s $^ || { echo "failed: $(ARRAY_BUMPS) differs from $<; run make array-bumps and commit it"; exit 1; }
+	@echo "$(ARRAY_BUMPS) equals the grid's bump feeds" | tee $@
+.PHONY: array-bumps
+array-bumps: $(ARRAY_BUILD)/pdn/fea_array.bumps.toml
+	cp $< $(ARRAY_BUMPS)
+
 $(eval $(call content_stamp,$(ARRAY_BUILD)/place/inputs.sha,\
   $(ARRAY_BUILD)/pdn/fea_array.odb flow/fea_array/place.tcl flow/fea_array/pins.tcl $(ARRAY_SDC) \
   $(ARRAY_SCAN_SCRIPTS) $(TILE_COMMON),$(ARRAY_PLACE_SETTINGS)))
@@ -93,12 +108,14 @@ $(ARRAY_BUILD)/report/timing.rpt: $(ARRAY_BUILD)/report/inputs.sha
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/cts/inputs.sha,\
   $(ARRAY_BUILD)/place/fea_array.odb $(ARRAY_TILE_LIB_FF) flow/fea_array/cts.tcl flow/fea_array/corners.tcl \
+  flow/common/hold_mend.tcl \
   $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_CTS_SETTINGS)))
 $(ARRAY_BUILD)/cts/fea_array.odb: $(ARRAY_BUILD)/cts/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/cts/cts.log,flow/fea_array/cts.tcl,$(array_env))
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/global_route/inputs.sha,\
   $(ARRAY_BUILD)/cts/fea_array.odb flow/fea_array/global_route.tcl flow/fea_array/corners.tcl $(ARRAY_SDC) \
+  flow/common/hold_mend.tcl \
   $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS)))
 $(ARRAY_BUILD)/global_route/fea_array.odb: $(ARRAY_BUILD)/global_route/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/global_route/global_route.log,flow/fea_array/global_route.tcl,$(array_env))
@@ -109,10 +126,10 @@ $(ARRAY_BUILD)/route/fea_array.odb: $(ARRAY_BUILD)/route/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/route/route.log,flow/fea_array/route.tcl,$(array_env))
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/final/inputs.sha,\
-  $(ARRAY_BUILD)/route/fea_array.odb flow/fea_array/finish.tcl $(TILE_COMMON),$(ARRAY_SESSION_SETTINGS) FILL_CELLS))
+  $(ARRAY_BUILD)/route/fea_array.odb flow/fea_array/finish.tcl $(TILE_COMMON),$(ARRAY_SESSION_SETTINGS) FILL_CELLS TAP_CELL))
 $(ARRAY_BUILD)/final/fea_array.odb: $(ARRAY_BUILD)/final/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/final/finish.log,flow/fea_array/finish.tcl,$(array_env))
-$(ARRAY_BUILD)/final/fea_array.def: $(ARRAY_BUILD)/final/fea_array.odb
+$(ARRAY_BUILD)/final/fea_array.def $(ARRAY_BUILD)/final/fea_array.v: $(ARRAY_BUILD)/final/fea_array.odb
 
 # stream, with the tile's own layout and the kit's cells
 # The kit has no layout of either SRAM, so both stay black boxes in the GDS.
@@ -130,6 +147,7 @@ $(ARRAY_BUILD)/final/fea_array.spef: $(ARRAY_BUILD)/final/fea_array.odb flow/fea
 
 ARRAY_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(ARRAY_BUILD)/final_report/$(mode)_$(corner)/timing.rpt))
 $(ARRAY_BUILD)/final_report/%/timing.rpt: $(ARRAY_BUILD)/final/fea_array.spef flow/fea_array/timing.tcl \
+  flow/common/shift_gates.tcl \
   constraints/fea_array.func.sdc constraints/fea_array.shift.sdc $(TILE_COMMON)
 	$(call openroad,$(ARRAY_BUILD)/final_report/$*.log,flow/fea_array/timing.tcl,\
 	  $(array_env) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call upper,$(word 2,$(subst _, ,$*))))
@@ -161,14 +179,14 @@ $(ARRAY_BUILD)/report/floorplan.rpt: $(ARRAY_BUILD)/place/fea_array.odb $(TILE_B
 .PHONY: array array-synth array-floorplan array-place array-report array-check array-ci array-early
 .PHONY: array-cts array-global-route array-route array-final array-gds array-final-report
 array-synth: $(ARRAY_BUILD)/synth/fea_array.v
-array-floorplan: $(ARRAY_BUILD)/pdn/fea_array.odb
-array-place: $(ARRAY_BUILD)/place/fea_array.odb
+array-floorplan: $(ARRAY_BUILD)/pdn/fea_array.odb $(ARRAY_BUILD)/pdn/bumps.check
+array-place: $(ARRAY_BUILD)/place/fea_array.odb $(ARRAY_BUILD)/pdn/bumps.check
 array-report: $(ARRAY_BUILD)/report/timing.rpt
 array-cts: $(ARRAY_BUILD)/cts/fea_array.odb
 array-global-route: $(ARRAY_BUILD)/global_route/fea_array.odb
 array-route: $(ARRAY_BUILD)/route/fea_array.odb
 array-final: $(ARRAY_BUILD)/final/fea_array.odb
-array-gds: $(ARRAY_BUILD)/final/fea_array.gds
+array-gds: $(ARRAY_BUILD)/final/fea_array.gds $(ARRAY_BUILD)/pdn/bumps.check
 array-final-report: $(ARRAY_TIMING_REPORTS) $(ARRAY_BUILD)/final_report/drc.rpt $(ARRAY_BUILD)/final/fea_array.png
 array-check: $(ARRAY_BUILD)/report/floorplan.rpt
 array: array-report array-check

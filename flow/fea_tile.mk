@@ -16,9 +16,9 @@ TILE_ASPECT := 1.2
 TILE_MARGIN_UM := 1.08
 
 # scan
-# The chains of each clock port are listed by index.
-TILE_SCAN := 1
-SCAN_CHAINS := clk {0 1}
+# The chains of each clock port are listed by index. The tile's two chains have no length limit.
+TILE_SCAN_CHAINS := clk {0 1}
+TILE_SCAN_MAX_LENGTH := 0
 
 # placement
 TILE_PLACE_DENSITY := 0.68
@@ -39,14 +39,15 @@ SESSION_SETTINGS := PLATFORM_DIR LIBS_SS THREADS
 SYNTH_SETTINGS := TILE_RTL LIBS_SS SEQ_LIB_SS ABC_LIBS TILE_ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF DONT_USE \
   CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TIE_HIGH TIE_LOW PORT_BUFFER
 FLOORPLAN_SETTINGS := $(SESSION_SETTINGS) TECH_LEF CELL_LEFS SITE TAP_CELL TAP_DISTANCE_UM \
-  TILE_UTILIZATION TILE_ASPECT TILE_MARGIN_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER TILE_SCAN
+  TILE_UTILIZATION TILE_ASPECT TILE_MARGIN_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_SETTINGS := $(SESSION_SETTINGS) DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-  TILE_PLACE_DENSITY TILE_SETUP_MARGIN_PS TILE_SCAN SCAN_CHAINS
-export TILE_RTL TILE_SCAN SCAN_CHAINS
+  TILE_PLACE_DENSITY TILE_SETUP_MARGIN_PS TILE_SCAN_CHAINS TILE_SCAN_MAX_LENGTH PORT_BUFFER
+export TILE_RTL
 export TILE_UTILIZATION TILE_ASPECT TILE_MARGIN_UM TILE_PLACE_DENSITY TILE_SETUP_MARGIN_PS
 export TILE_HOLD_MARGIN_PS TILE_LAYER_ADJUSTMENT
 
-tile_env := BUILD_DIR=$(TILE_BUILD) SDC=$(TILE_SDC) ABC_DELAY_PS=$(TILE_ABC_DELAY_PS)
+tile_env := BUILD_DIR=$(TILE_BUILD) SDC=$(TILE_SDC) ABC_DELAY_PS=$(TILE_ABC_DELAY_PS) \
+  SCAN_CHAINS='$(TILE_SCAN_CHAINS)' SCAN_MAX_LENGTH=$(TILE_SCAN_MAX_LENGTH)
 
 # stages
 $(eval $(call content_stamp,$(TILE_BUILD)/synth/inputs.sha,\
@@ -59,7 +60,8 @@ $(TILE_BUILD)/synth/vt.rpt: $(TILE_BUILD)/synth/fea_tile.v scripts/report_vt.py
 	@cat $@
 
 $(eval $(call content_stamp,$(TILE_BUILD)/floorplan/inputs.sha,\
-  $(TILE_BUILD)/synth/fea_tile.v $(TILE_BUILD)/synth/vt.rpt flow/fea_tile/floorplan.tcl $(TILE_SDC) $(TILE_COMMON),\
+  $(TILE_BUILD)/synth/fea_tile.v $(TILE_BUILD)/synth/vt.rpt flow/fea_tile/floorplan.tcl $(TILE_SDC) $(TILE_COMMON) \
+  flow/common/scan_replace.tcl,\
   $(FLOORPLAN_SETTINGS)))
 $(TILE_BUILD)/floorplan/fea_tile.odb: $(TILE_BUILD)/floorplan/inputs.sha
 	$(call openroad,$(TILE_BUILD)/floorplan/floorplan.log,flow/fea_tile/floorplan.tcl,$(tile_env))
@@ -70,7 +72,8 @@ $(TILE_BUILD)/pdn/fea_tile.odb: $(TILE_BUILD)/pdn/inputs.sha
 	$(call openroad,$(TILE_BUILD)/pdn/pdn.log,flow/fea_tile/pdn.tcl,$(tile_env))
 
 $(eval $(call content_stamp,$(TILE_BUILD)/global_place/inputs.sha,\
-  $(TILE_BUILD)/pdn/fea_tile.odb flow/fea_tile/global_place.tcl $(TILE_SDC) $(TILE_COMMON),$(PLACE_SETTINGS)))
+  $(TILE_BUILD)/pdn/fea_tile.odb flow/fea_tile/global_place.tcl $(TILE_SDC) $(TILE_COMMON) \
+  flow/common/scan_stitch.tcl,$(PLACE_SETTINGS)))
 $(TILE_BUILD)/global_place/fea_tile.odb: $(TILE_BUILD)/global_place/inputs.sha
 	$(call openroad,$(TILE_BUILD)/global_place/global_place.log,flow/fea_tile/global_place.tcl,$(tile_env))
 
@@ -152,6 +155,7 @@ $(TILE_HANDOFF)/%.sdc: constraints/%.sdc
 TILE_REPORT_RUNS := func_ss func_ff shift_ss shift_ff
 $(eval $(call content_stamp,$(TILE_BUILD)/report/inputs.sha,\
   $(TILE_BUILD)/final/fea_tile.odb $(TILE_BUILD)/final/fea_tile.spef flow/fea_tile/report.tcl \
+  flow/common/shift_gates.tcl \
   constraints/fea_tile.func.sdc constraints/fea_tile.shift.sdc $(TILE_COMMON),$(SESSION_SETTINGS) LIBS_FF))
 $(TILE_BUILD)/report/%/groups.rpt: $(TILE_BUILD)/report/inputs.sha
 	$(call openroad,$(TILE_BUILD)/report/$*.log,flow/fea_tile/report.tcl,\

@@ -32,6 +32,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# reserved bits of the configuration word
+[[allow]]
+what = "unread_input"
+names = ["prog_word[2]", "prog_word[3]", "prog_word[4]", "prog_word[5]", "prog_word[6]", "prog_word[7]"]
+reason = "bits 7 to 2 of the configuration word are reserved, written as 0 and ignored (Interface, Configuration word)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -718,6 +718,7 @@ module fea_array_tb;
   int idle_run;
   longint burst_gaps;
   event ring_tick;
+  longint ring_edges;
 
   logic [15:0] message_words [16];
   logic [15:0] returned_words [16];
@@ -825,6 +826,8 @@ module fea_array_tb;
       ->core_tick;
     end
   end
+
+  always @(posedge ring_clk) ring_edges++;
 
   initial begin
     wait (clocks_running);
@@ -1389,6 +1392,54 @@ module fea_array_tb;
     join
   endtask
 
+  // A ring reset taken inside a core reset can be acknowledged at the fifth clk edge after the core's release at the
+  // earliest (two reset synchronizer edges, two fea_sync edges, one register), and the node then needs two ring edges
+  // to synchronize it and one to clear ring_down. A write answered at that third ring edge must not be answered done.
+  task automatic ring_reset_in_core_reset();
+    int tile;
+    int machine;
+    int status;
+    longint start;
+    longint acknowledge_edges;
+    logic [63:0] value;
+    logic [63:0] data;
+    tile = random_range(0, TILES - 1);
+    machine = random_range(0, MACHINES - 1);
+    request_core_reset(100000, 1);
+    ring_wait(6);
+    request_ring_reset(2, 1);
+    wait_ring_released();
+    ring_wait(8);
+
+    // write message first, then the release timed to it
+    value = different_config(program_word[tile][1][machine], CONFIG_TYPICAL);
+    build_message(COMMAND_WRITE, tile, 1, machine, value, 4'd0);
+    message_reset_count = ring_reset_count;
+    start = ring_cycle + 1;
+    ring_push(7);
+    ring_wait(5);
+    core_reset_left = 1;
+    wait (rst_n);
+    repeat (5) @(posedge clk);
+    acknowledge_edges = ring_edges;
+    ring_collect(start, 7);
+    ring_messages++;
+    ring_check_return(7, status, data);
+    check(start + 7 - acknowledge_edges == 3,
+          $sformatf("bench: status word answered %0d ring edges after the earliest acknowledge, 3 intended", start + 7 - acknowledge_edges));
+    check(status != STATUS_DONE, "write answered done before the core could acknowledge a ring reset taken during its own reset");
+    if (status == STATUS_DONE) write_done(tile, 1, machine, value, 1);
+    else if (status == STATUS_BUSY) busy_writes++;
+    else if (status == STATUS_CORE_RESET) core_reset_answers++;
+
+    // the write then goes through
+    wait_core_ready();
+    ring_write(tile, 1, machine, value);
+    ring_read(tile, 1, machine, data);
+    void'(push_document(1, MACHINES, STYLE_TYPICAL, 0, 0));
+    drain_all();
+  endtask
+
   task automatic test_core_reset();
     int tag;
     int offsets[$];
@@ -1478,6 +1529,8 @@ module fea_array_tb;
       void'(push_document(0, random_range(8, 16), STYLE_TYPICAL, 0, 0));
       drain_all();
     end
+
+    ring_reset_in_core_reset();
     minimum_documents = 24;
   endtask
 
@@ -2158,6 +2211,7 @@ module fea_array_tb;
     burst_monitor = 0;
     idle_run = 0;
     burst_gaps = 0;
+    ring_edges = 0;
     ring_messages = 0;
     busy_writes = 0;
     busy_reads = 0;

@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 set out $build/cts
 read_db $build/place/fea_array.odb
 source flow/fea_array/corners.tcl
+source flow/common/hold_mend.tcl
 read_constraints $::env(SDC)
 set_layer_parasitics
 set top_layer $::env(ARRAY_MAX_ROUTING_LAYER)
@@ -173,6 +174,72 @@ foreach tile $tiles {
 }
 detailed_placement
 
+# gates split by place
+# Synthesis gives one gate to each enable, so one gate clocks the 384 column hit registers of all
+# four columns and others span the die as well. Their branches reached 400 um and spread by
+# 120 ps inside one branch. Every gate whose registers span more than ARRAY_GATE_SPAN_UM is
+# copied, and each copy takes the registers of one stretch of the die along x.
+set split_span [expr {round($::env(ARRAY_GATE_SPAN_UM) * $dbu)}]
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set copies 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set span [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+  set parts [expr {int(ceil(double($span) / $split_span))}]
+  if {$parts < 2} {
+    continue
+  }
+  set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $group]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$part == 0} {
+      $gate setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block $gate_master clk_gate_copy_[incr copies]]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clk_gate_copy_${copies}_out]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      [lindex $sink 2] connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "$copies gate copies for registers more than $::env(ARRAY_GATE_SPAN_UM) um apart"
+detailed_placement
+
 # macro clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
 # registers, so their clock pins wait until the register tree is built. The tile gates wait too,
@@ -200,8 +267,9 @@ puts "[llength $waiting_srams] SRAM clock pins and [llength $waiting_gates] tile
 
 # register trees of clk and ring_clk
 estimate_parasitics -placement
+# Without wire repair one top-level branch drove 300 um of wire and its leaves saw 680 ps edges.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # clock buffers added by hand
@@ -219,10 +287,7 @@ proc clock_buffer {name x y input} {
 }
 
 
-# SRAMs on the register tree
-# Each SRAM clock pin gets a buffer of its own on the leaf net of the nearest register that the
-# ungated clk tree drives. An SRAM clock pin is a large load, and two of them on one leaf slowed its
-# edge to 640 ps.
+# whether a net hangs on a port through buffers and inverters only
 proc on_clock_port {net port} {
   while {$net ne "NULL"} {
     if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq $port} {
@@ -239,38 +304,6 @@ proc on_clock_port {net port} {
     set net [[lindex $inputs 0] getNet]
   }
   return 0
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [$master getName] eq $::env(CLOCK_GATE_CELL)} {
-    continue
-  }
-  set pin [clock_pin_of $inst]
-  if {[$pin getNet] ne "NULL" && [on_clock_port [$pin getNet] clk]} {
-    lassign [$pin getAvgXY] found x y
-    lappend leaves [list $x $y [$pin getNet]]
-  }
-}
-set sram_index 0
-foreach iterm $waiting_srams {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  set sram [[$iterm getInst] getName]
-  set box [[$iterm getInst] getBBox]
-  set outside [expr {$halo + [$buffer_master getWidth]}]
-  set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside : [$box xMax] + $outside}]
-  set net [clock_buffer clk_sram_[incr sram_index] $x $y [lindex $best 1]]
-  $iterm connect $net
-  puts [format "%s/clk buffered from %s, %.1f um away" $sram [[lindex $best 1] getName] [um [lindex $best 0]]]
 }
 
 # tile gate trunk
@@ -316,10 +349,9 @@ foreach half [list $west_half $east_half] side {west east} {
 }
 detailed_placement
 
-# boundary balance
-# A tile's flops lie the tile's own insertion delay behind its clk pin. The boundary registers of
-# each tile should be clocked with them, so the register tree is delayed at its root by whole
-# buffers until the mean boundary skew over tiles and corners is no longer negative.
+# clock arrivals
+# A tile's flops lie the tile's own insertion delay, the mean of the clock tree path arcs of its
+# Liberty view, behind its clk pin.
 proc liberty_latency {file} {
   set channel [open $file]
   set values [dict create]
@@ -533,6 +565,10 @@ detailed_placement
 set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
 puts [format "%d branch and leaf delay buffers, leaf means now %.1f ps apart at SS" $branch_stages $spread]
 
+# boundary balance
+# The boundary registers of each tile should be clocked with the tile's flops. Whichever side is
+# early gets whole buffers at its root, the register tree or the tile gate trunk, until the mean
+# boundary skew over tiles and corners lies within half a buffer of zero.
 estimate_parasitics -placement
 set skews [boundary_skews]
 puts "boundary skew before balance (registers after the tile's flops):"
@@ -569,6 +605,77 @@ detailed_placement
 puts "boundary skew after $stages delay stages at the register tree root and $trunk_stages at the tile gate trunk:"
 report_skews $skews
 
+# SRAMs on the register tree
+# Each SRAM clock pin gets a buffer of its own near the pin, fed from the ungated clk tree above the
+# nearest register at the level that clocks the SRAM ARRAY_SRAM_LEAD_PS ahead of the earliest
+# register that drives its inputs. The SRAM inputs need 50 ps of hold and its outputs change 200 ps
+# after the edge, so the early clock saves several hold buffers on every input and costs the read
+# paths nothing. An SRAM clock pin is a large load, and two of them on one leaf slowed its edge to
+# 640 ps.
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set pin [clock_pin_of $inst]
+  if {[$pin getNet] ne "NULL" && [on_clock_port [$pin getNet] clk]} {
+    lassign [$pin getAvgXY] found x y
+    lappend leaves [list $x $y $pin]
+  }
+}
+proc pin_arrival_ss {iterm} {
+  return [dict get [arrival [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] ss]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set sram_lead $::env(ARRAY_SRAM_LEAD_PS)
+set sram_index 0
+foreach iterm $waiting_srams {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y pin
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $pin]
+    }
+  }
+  set register_pin [lindex $best 1]
+  set earliest [pin_arrival_ss $register_pin]
+  foreach input [signal_inputs [$iterm getInst]] {
+    set register [register_behind $input]
+    if {$register ne "NULL"} {
+      set earliest [expr {min($earliest, [pin_arrival_ss [clock_pin_of $register]])}]
+    }
+  }
+  set target [expr {$earliest - $sram_lead - $step_estimate}]
+  set feed [$register_pin getNet]
+  set levels 0
+  while {[set driver [driver_of $feed]] ne "NULL"} {
+    set input [lindex [signal_inputs [$driver getInst]] 0]
+    set feed [$input getNet]
+    incr levels
+    if {[pin_arrival_ss $input] <= $target} {
+      break
+    }
+  }
+  set sram [[$iterm getInst] getName]
+  set box [[$iterm getInst] getBBox]
+  set outside [expr {$halo + [$buffer_master getWidth]}]
+  set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside : [$box xMax] + $outside}]
+  set net [clock_buffer clk_sram_[incr sram_index] $x $y $feed]
+  $iterm connect $net
+  puts [format "%s/clk buffered from %s, %d levels above %s, for %.1f ps at SS" $sram [$feed getName] $levels \
+    [[$register_pin getInst] getName] $target]
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach iterm $waiting_srams {
+  puts [format "%s/clk at %.1f ps at SS" [[$iterm getInst] getName] [pin_arrival_ss $iterm]]
+}
+
 # timing with the built tree
 # The constraints are read again so that the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
@@ -587,6 +694,8 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(ARRAY_HOLD_MARGIN_PS) -max_buffer_percent 60
+estimate_parasitics -placement
+mend_scan_hold $::env(ARRAY_HOLD_MARGIN_PS) $::env(ARRAY_HOLD_BUFFER) $::env(ARRAY_HOLD_STEP_PS) hold_scan_tree
 detailed_placement
 check_placement -verbose
 

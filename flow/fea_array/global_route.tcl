@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 set out $build/global_route
 read_db $build/cts/fea_array.odb
 source flow/fea_array/corners.tcl
+source flow/common/hold_mend.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -21,15 +22,15 @@ tee -file $out/timing.rpt {report_worst_slack -max -digits 1}
 tee -file $out/timing.rpt -append {report_tns -digits 1}
 tee -file $out/timing.rpt -append {report_worst_slack -min -digits 1}
 
-# setup repair on the routed estimate
-# Resized and new cells are legalized and their nets routed again in the same pass. Hold was
-# repaired after the tree. Hold repair here ran for over ten minutes on 1,733 endpoints without
-# finishing a pass, so what remains on the routed wires is left to the repair after routing.
+# setup and hold repair on the routed estimate
+# Resized and new cells are legalized and their nets routed again in the same pass.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $::env(ARRAY_HOLD_MARGIN_PS) -max_buffer_percent 60
+mend_scan_hold $::env(ARRAY_HOLD_MARGIN_PS) $::env(ARRAY_HOLD_BUFFER) $::env(ARRAY_HOLD_STEP_PS) hold_scan_route
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

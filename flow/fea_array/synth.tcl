@@ -21,8 +21,9 @@ synth -top fea_array -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # clock gates
-# Yosys ties the test enable low. The scan stage must connect every SE pin to scan_en.
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# The top infers none. The tree builder balances a gated branch against the free tree only
+# coarsely, and with inferred gates the top's leaves spread by over 70 ps and its port registers
+# ran 136 ps behind the mean arrival. The tile clock gates are instances in the RTL.
 
 # flops
 splitnets

@@ -31,8 +31,14 @@ tee -file $out/timing.rpt {report_worst_slack -max -digits 1}
 tee -file $out/timing.rpt -append {report_worst_slack -min -digits 1}
 
 # setup, then hold at both corners
+# Repair sees scan_en free, so that the shift paths into the scan inputs get their hold buffers
+# too. Sign-off holds it in each mode. scan_en itself is static in functional mode and is timed
+# at the shift period there, so its own paths are left out of this session.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN_PS)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

@@ -13,6 +13,14 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# An instance name that ends in a bit index, as the scan port buffers have, is read back from
+# SPEF as a bus bit and its parasitics are lost, so the index is spelt out.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(.*)\[(\d+)\]$} [$inst getName] -> base index]} {
+    $inst rename ${base}_$index
+  }
+}
+
 # database and DEF go out ahead of extraction, which drops the router's patches
 write_db $out/fea_tile.odb
 write_def $out/fea_tile.def

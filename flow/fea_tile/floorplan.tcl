@@ -12,9 +12,7 @@ require_constrained
 
 # scan flops
 # They replace the plain flops before the outline is sized, because they are larger.
-if {$::env(TILE_SCAN)} {
-  source flow/common/scan_replace.tcl
-}
+source flow/common/scan_replace.tcl
 
 # outline
 # The core is sized from the synthesized cell area at the starting utilization, landscape at the

@@ -25,9 +25,7 @@ tee -file $build/global_place/timing.rpt {report_worst_slack -max -digits 1}
 tee -file $build/global_place/timing.rpt -append {report_tns -digits 1}
 
 # scan chains, stitched by location
-if {$::env(TILE_SCAN)} {
-  source flow/common/scan_stitch.tcl
-}
+source flow/common/scan_stitch.tcl
 
 # legal placement
 detailed_placement

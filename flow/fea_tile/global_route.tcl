@@ -21,9 +21,12 @@ pin_access
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # slew and capacitance, then timing, with wires from the routes
+# As after the tree, repair sees scan_en free for the shift paths, but not the paths of scan_en.
 estimate_parasitics -global_routing
 tee -file $out/timing.rpt {report_worst_slack -max -digits 1}
 tee -file $out/timing.rpt -append {report_worst_slack -min -digits 1}
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -32,6 +35,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair_des
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN_PS)
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt

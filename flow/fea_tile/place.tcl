@@ -15,7 +15,10 @@ set tie_high [lindex [get_lib_cells [lindex $::env(TIE_HIGH) 0]] 0]
 repair_tie_fanout [get_full_name $tie_low]/[lindex $::env(TIE_LOW) 1]
 repair_tie_fanout [get_full_name $tie_high]/[lindex $::env(TIE_HIGH) 1]
 estimate_parasitics -placement
+# Repair skips a net that case analysis holds constant, so scan_en is set free for it.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 

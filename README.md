@@ -71,15 +71,31 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks of
-both levels, the model's unit tests, the latency probe, the four-state
-simulation, the tile flow through global placement and its clock tree with
-the early sign-off checks of both levels, and the floorplan check. It
-takes about 13 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks of both levels, the model's unit tests, the latency probe, the
+four-state simulation, the tile flow through global placement and its clock
+tree with the early sign-off checks of both levels, and the floorplan check
+with the bump feed points. It takes about 17 minutes.
 
-Other targets: `make tile` (tile to placement and its timing views),
-`make array` (top to placement and the floorplan check), `make latency`,
-`make xcheck`.
+Sign-off of both levels from a clean checkout:
+
+    make signoff THREADS=8
+
+It builds the tile to GDS with its routed views and hand-off files, then the
+top to GDS, runs `signoff run` on `fea_tile` and then on `fea_array` (every
+mode and every check), and then the project's own measurements on the same
+databases: SLVT share, idle power, flat timing, IR maps, scan shift through
+every chain of both final netlists, the latency probe, the four-state
+simulation and the floorplan check. Every step runs even when an earlier one
+fails, and `build/signoff/summary.rpt` lists each outcome. It takes about
+three hours on 8 threads. Keep one THREADS value for every run of a build
+folder, since the stages are rebuilt when it changes.
+
+Other targets: `make tile` (tile to GDS, views and reports), `make array`
+(top to placement and the floorplan check), `make array-gds`,
+`make array-final-report`, `make latency`, `make xcheck`,
+`make array-bumps` (copies the grid stage's bump feed points into the
+sign-off configuration).
 
 Tools that the project needs, all on the build machine: `signoff` (the
 sign-off command; only its SIGNOFF PASS signs the design off), Yosys with
