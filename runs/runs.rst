@@ -119,6 +119,46 @@ table.
      - not run
      - not run
      - 2,602.8
+   * - array-cts-2
+     - 74c08bc with flow edits
+     - ``fea_array``
+     - clock tree
+     - -25.0
+     - not kept
+     - -62.1
+     - not run
+     - not run
+     - not kept
+   * - array-cts-3
+     - 74c08bc with flow edits
+     - ``fea_array``
+     - clock tree
+     - -20.0
+     - not kept
+     - -138.3
+     - not run
+     - not run
+     - not kept
+   * - array-cts-4
+     - 32d51f7
+     - ``fea_array``
+     - global route
+     - -0.4
+     - -0.7
+     - -41.9
+     - 0
+     - not run
+     - not kept
+   * - tile-route-2
+     - 32d51f7
+     - ``fea_tile``
+     - GDS, views, sign-off
+     - +43.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,107
 
 Records
 -------
@@ -132,3 +172,5 @@ Records
    placement_with_scan
    tile_route_1
    array_route_1
+   array_clock_tree
+   tile_route_2

@@ -197,10 +197,14 @@ module fea_array_tb;
       endcase
     endfunction
 
+    // The fields of a hit are members rather than locals, because Verilator
+    // 5.046 drops a store to a function local when another method call follows
+    // it in the same branch. As locals, every term was drawn as 0.
+    int term;
+    int field;
+    bit valid;
+
     function logic [23:0] hit(input int style);
-      int term;
-      int field;
-      bit valid;
       case (style)
         STYLE_VIRUS: begin
           position = position + 16'(range(1, 37));
@@ -907,6 +911,13 @@ module fea_array_tb;
     if (!start_cycle.exists(tag)) fail($sformatf("start beat of tag %h never accepted", tag));
   endtask
 
+  task automatic wait_ended(input int tag);
+    longint limit;
+    limit = cycle + 20000;
+    while (!end_cycle.exists(tag) && cycle < limit) @(core_tick);
+    if (!end_cycle.exists(tag)) fail($sformatf("end beat of tag %h never accepted", tag));
+  endtask
+
   task automatic request_core_reset(input int length, input bit clear_beats);
     core_reset_length = length;
     core_reset_clear = clear_beats;
@@ -1530,6 +1541,18 @@ module fea_array_tb;
       drain_all();
     end
 
+    // one-cycle resets at every stage of a document end's way to the shadow banks
+    for (int offset = 0; offset < 12; offset++) begin
+      void'(push_document(0, MACHINES, STYLE_TYPICAL, 0, 0));
+      tag = push_document(0, 4, STYLE_TYPICAL, 0, 0);
+      wait_ended(tag);
+      wait_cycles(offset);
+      request_core_reset(1, 1);
+      wait_core_ready();
+      repeat (2) void'(push_document(0, random_range(4, 12), STYLE_TYPICAL, 0, 0));
+      drain_all();
+    end
+
     ring_reset_in_core_reset();
     minimum_documents = 24;
   endtask
@@ -2014,6 +2037,8 @@ module fea_array_tb;
     repeat (300) void'(push_document(4, random_range(1, 3), STYLE_SCATTER, 0, 0));
     drain_all();
     span_order_documents();
+    term_walk_documents();
+    pair_choice_documents();
     minimum_documents = 800;
   endtask
 
@@ -2043,6 +2068,69 @@ module fea_array_tb;
       for (int h = 0; h < 4; h++)
         hits[h] = {1'b1, 3'd0, 4'((layout >> (2 * h)) & 3), positions[random_range(0, 6)]};
       push_beat({26'(tag), 1'b1, (layout < 256) ? 1'b1 : 1'b0, 4'd5, hits[3], hits[2], hits[1], hits[0]}, 0, 0);
+    end
+    drain_all();
+  endtask
+
+  // query 5 keeps the masks above, so terms 3 to 15 must add nothing
+  task automatic term_walk_documents();
+    int terms [16];
+    int swap;
+    int pick;
+    int tag;
+    logic [15:0] position;
+    logic [95:0] hits;
+    for (int i = 0; i < 16; i++) terms[i] = i;
+    for (int document = 0; document < 4; document++) begin
+      for (int i = 15; i > 0; i--) begin
+        pick = random_range(0, i);
+        swap = terms[i];
+        terms[i] = terms[pick];
+        terms[pick] = swap;
+      end
+      tag = new_tag();
+      hold_bound_check[tag] = hold_bound_default;
+      position = 16'(random_range(0, 60000));
+      for (int b = 0; b < 4; b++) begin
+        for (int h = 0; h < 4; h++) begin
+          position = position + 16'(random_range(1, 20));
+          hits[24*h +: 24] = {1'b1, 3'(random_range(0, 7)), 4'(terms[4*b + h]), position};
+        end
+        push_beat({26'(tag), 1'(b == 3), 1'(b == 0), 4'd5, hits}, 0, 0);
+      end
+    end
+    drain_all();
+  endtask
+
+  // Hit 3 is in both sets and hits 0 to 2 are each in set A, set B or neither,
+  // so the latest set-A and set-B hits before it can both lie in its own beat,
+  // in either order. Gaps shrink along the beat, which makes the span of hit 3
+  // the smallest candidate. Half of the documents first leave stored positions
+  // well below.
+  task automatic pair_choice_documents();
+    logic [15:0] offsets [4];
+    logic [3:0] role_terms [3];
+    logic [15:0] base;
+    logic [23:0] hits [4];
+    int role;
+    int tag;
+    bit single;
+    offsets = '{16'd0, 16'd40, 16'd52, 16'd53};
+    role_terms = '{4'd0, 4'd2, 4'd3};
+    for (int layout = 0; layout < 54; layout++) begin
+      tag = new_tag();
+      hold_bound_check[tag] = hold_bound_default;
+      base = 16'(random_range(1000, 60000));
+      single = layout < 27;
+      if (!single)
+        push_beat({26'(tag), 1'b0, 1'b1, 4'd5, 48'd0, {1'b1, 3'd0, 4'd2, base - 16'd500}, {1'b1, 3'd0, 4'd0, base - 16'd900}}, 0, 0);
+      role = layout % 27;
+      for (int h = 0; h < 3; h++) begin
+        hits[h] = {1'b1, 3'd0, role_terms[role % 3], base + offsets[h]};
+        role = role / 3;
+      end
+      hits[3] = {1'b1, 3'd0, 4'd1, base + offsets[3]};
+      push_beat({26'(tag), 1'b1, single, 4'd5, hits[3], hits[2], hits[1], hits[0]}, 0, 0);
     end
     drain_all();
   endtask
