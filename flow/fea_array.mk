@@ -33,7 +33,7 @@ ARRAY_HOLD_MARGIN_PS := 10
 ARRAY_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 ARRAY_HOLD_STEP_PS := 10
 
-# detailed routing
+# detailed routing, index of the router's last pass
 ARRAY_ROUTE_END_ITER := 2
 ARRAY_GATE_SPAN_UM := 60
 ARRAY_SRAM_LEAD_PS := 70

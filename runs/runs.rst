@@ -159,6 +159,16 @@ table.
      - 0
      - 0
      - 5,107
+   * - array-route-2
+     - 88ef939
+     - ``fea_array``
+     - GDS, sign-off (router capped)
+     - -53.6
+     - -2,592.3
+     - -25.4
+     - 0
+     - 2,594
+     - 87,257 with SRAMs
 
 Records
 -------
@@ -174,3 +184,6 @@ Records
    array_route_1
    array_clock_tree
    tile_route_2
+   tile_signoff
+   array_route_2
+   array_signoff

@@ -8,35 +8,51 @@ ten feature words of 512 bits. The top (`fea_array`) holds the input stage,
 the broadcast and drain pipelines, eight program SRAMs, four feature SRAMs
 and a configuration ring on its own clock.
 
-![Placed top, run array-place-3: the spine with four program SRAM pairs, two feature SRAM pairs and the top cells, tiles above and below](runs/images/fea_array_place.png)
+![Routed top, run array-route-2: the spine with four program SRAM pairs, two feature SRAM pairs and the top cells, tiles above and below](runs/images/fea_array_final.png)
 
-The design is **not signed off**. Both levels have been placed with scan;
-neither has finished routing or a full sign-off run yet.
+The design is **not signed off**. Both levels have been built to GDS from
+the frozen RTL. The tile passes every check of the sign-off command; the
+top's first full sign-off run and its open items are listed below.
+
+## RTL freeze
+
+The RTL is frozen as of commit 94260f0. The tile holds M = 10 machines. The
+tile is 102.600 x 85.860 um (8,809 um2), sized from its synthesized cell
+area with scan flops at a starting utilization of 56% (run tile-place-2,
+commit dec4f14), and routed at 61% (tile-route-2). The die is 477.36 x
+238.68 um, 0.1139 mm2 (floorplan of commit dec4f14, unchanged in
+tile-route-2 and array-route-2). After the freeze an RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, tile | 0.9375 ns at SS with OCV | +69.4 ps setup slack, ideal clocks, placed with scan | tile-place-2 | dec4f14 |
-| Core clock, top | 0.9375 ns at SS with OCV | -8.0 ps setup slack, ideal clocks, placed with scan (limit for placement: -47 ps) | array-place-3 | 40636ac |
+| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF | +43.0 ps setup, +7.3 ps hold, routed and extracted; sign-off slack passes (30 of 30) | tile-route-2, `signoff run signoff/fea_tile.toml` | 32d51f7 |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF | -53.6 ps setup at output ports and -39.0 ps inside at SS, -25.4 ps hold at FF, on a layout with 2,594 router violations left (open) | array-route-2, `signoff run signoff/fea_array.toml` | 88ef939 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
 | Query switch (exception) | start beat at state by edge M + 11 | 21 | `make latency` | 744d0d8 |
-| SLVT share | at most 35% of cells | 13.0% tile (placed), about 5% top (synthesized) | tile-place-1, array-place-2 | 62a48d7 |
-| Tile shape | square within 1.2:1, 56% start | 102.600 x 85.860 um with scan (1.195:1), 56% | tile-place-2 | dec4f14 |
-| Die outline | 2:1 | 477.36 x 238.68 um with the scan tile | floorplan in `make ci` | dec4f14 |
-| Channels between tiles | at most 10 um | 4.968 um | array-place-2 | 62a48d7 |
-| Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 28 of 30, control passes; tile both draws pass | `signoff run --only mutants` | b78011d, afdaa03 |
-| Static IR drop | 3% at 1.25 x virus power | not measured | | |
-| Idle power | at most 15% of full load | 2.32% (estimate: RTL activity on placed netlists, no clock tree) | `make idle-power ANALYSIS_STAGE=placed` on array-place-2 and tile-place-1 | 12a06ba |
-| Setup and hold, both modes, SS and FF | no violation | not measured (no routed database) | | |
+| SLVT share | at most 35% of cells | 11.7% tile (final netlist), 4.0% top (final netlist) | tile-route-2, array-route-2, `make slvt-final` | 88ef939 |
+| Tile shape | square within 1.2:1, 56% start | 102.600 x 85.860 um (1.195:1), 56% start | tile-place-2 | dec4f14 |
+| Die outline | 2:1 | 477.36 x 238.68 um | floorplan in `make ci` | dec4f14 |
+| Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
+| Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
+| Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.32% (VSS), top 4.10% (VDD) and 4.52% (VSS) at the program SRAMs (open) | sign-off ir, `make ir-maps` | 88ef939 |
+| Idle power | at most 15% of full load | 2.32%, an estimate from RTL activity on placed netlists without a clock tree; the run on the final netlists had not ended in this pass | `make idle-power ANALYSIS_STAGE=placed` on array-place-2 and tile-place-1 | 12a06ba |
 
-Cell counts: the tile synthesizes to 34,841 cells (33,734 placed without
-scan) and the top without its tiles to 16,972 placed standard cells, about
-287,000 cells in all. The statement of work estimated 24,500 cells a tile, so the tile
-holds ten machines rather than the planned twelve (run record "Trial synthesis
-of the tile").
+The tile draws 15.3 mW at TT over the virus run's sustained window, by the
+sign-off's power check on the extracted final netlist.
+
+Cell counts: the tile synthesizes to 34,841 cells and holds 37,526 in its
+final netlist with scan, the clock tree and repair buffers. The top without
+its tiles synthesizes to 24,225 cells (the limit for the synthesized
+netlist is 39,000) and holds 32,926 cells in its final netlist. The
+statement of work estimated 24,500 cells a tile, so the tile holds ten
+machines rather than the planned twelve (run record "Trial synthesis of the
+tile").
 
 The latency and rate targets hold within a query. A document of another
 query than the loaded one loads its program first: its start beat waits in
@@ -46,24 +62,46 @@ exact bound.
 
 ## Open items and known weaknesses
 
-- Clock tree synthesis, routing, GDS, the hand-off views and a full
-  sign-off run have not been completed on either level. The flow has
-  these stages, but no run of them has finished. The databases above are
-  placed with ideal clocks.
-- The top was last placed against the tile without scan; the tile with
-  scan is 3.9 x 3.2 um larger, so the die grows slightly.
-- The tile's timing views that the top reads come from a trial clock tree on
-  a copy of the placed tile, so the top's timing is an estimate.
-- Two bench mutants survive: the enable of tile 7's clock gate stuck at 1,
-  which changes only power and cannot be seen at the ports, and the reset
-  value of the core side's ring-reset acknowledge stuck at 1. A third, in
-  the control draw, takes a ring request while the program port is busy;
-  the control draw passes with it.
+- The top is not signed off. Its first full sign-off run
+  (array-signoff-1, run record "Top sign-off") fails routing, IR drop,
+  slack, electrical, clocks and LVS, each listed in `signoff/pending` with
+  its figure. The detailed router was capped at three passes to reach GDS
+  in this pass and left 2,594 violations; the uncapped router reached 27
+  after 14 passes. The timing, slew and IR figures of the top are those of
+  that layout.
+- The top's IR drop (4.1% and 4.5% against 2.0%) peaks at the program
+  SRAMs in the spine, where the grid does not yet carry their current.
+- The top's port registers reach up to 81 ps from the mean clock arrival
+  (limit 46.9 ps), mostly entry registers of the feature buffer; the leaf
+  delays that balance the tree are whole buffers.
+- The GDS stream places the four mirrored south tiles off their database
+  positions, so the sign-off could not trace the top's connections.
+- The port report of the top's timing sessions stops with a parse error
+  once the extracted wires are loaded; the path-group slack is reported.
+- Flat timing of the whole array (`make flat-timing`) fails on the final
+  databases: its parser meets a boundary path from `scan_in[14]` that it
+  cannot read to the end, so the boundary budget has no flat figure yet.
+- The static IR maps of both levels are in runs/images, from the sign-off
+  runs (run record "Top sign-off, first run").
+- Surviving bench mutants. At the top, the enable of tile 7's clock gate
+  stuck at 1 changes only power and cannot be seen at the ports, and a
+  program request taken again while the port is busy repeats an identical
+  SRAM access. In the tile, a stuck reset term on one machine's candidate
+  end writes only a bank that is rewritten before any drain, and machine
+  9's configuration enable stuck at 1 copies a word that a load always ends
+  with. The bench may not reach inside the design, so none of the four has
+  a test.
+- Until this pass the bench's random hits all carried term index 0:
+  Verilator 5.046 drops the store to a local variable that a later method
+  call in the same branch follows. The terms are now class members, and
+  the earlier mutant and coverage figures were measured with the fault.
 - A start beat that cuts an open document and also ends a document waits
   about M cycles for a second free shadow bank, so the 9-cycle latency
   holds only for well-formed streams.
-- Idle power is an estimate from RTL activity on placed netlists without a
-  clock tree, at the typical corner.
+- The top's clock tree balances its leaves with whole delay buffers (about
+  1,600), which costs area and clock power.
+- The kit has no antenna rules and no LVS deck; the sign-off traces the
+  GDS's metal to the cells' pins instead.
 
 ## Using the repository
 
@@ -88,7 +126,7 @@ databases: SLVT share, idle power, flat timing, IR maps, scan shift through
 every chain of both final netlists, the latency probe, the four-state
 simulation and the floorplan check. Every step runs even when an earlier one
 fails, and `build/signoff/summary.rpt` lists each outcome. It takes about
-three hours on 8 threads. Keep one THREADS value for every run of a build
+about six hours on 8 threads. Keep one THREADS value for every run of a build
 folder, since the stages are rebuilt when it changes.
 
 Other targets: `make tile` (tile to GDS, views and reports), `make array`
