@@ -41,7 +41,7 @@ from a report, a review or a failing test, written in its commit.
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
 | Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.32% (VSS), top 4.10% (VDD) and 4.52% (VSS) at the program SRAMs (open) | sign-off ir, `make ir-maps` | 88ef939 |
-| Idle power | at most 15% of full load | 2.32%, an estimate from RTL activity on placed netlists without a clock tree; the run on the final netlists had not ended in this pass | `make idle-power ANALYSIS_STAGE=placed` on array-place-2 and tile-place-1 | 12a06ba |
+| Idle power | at most 15% of full load | 14.44% (26.1 mW idle against 180.8 mW sustained, cell power with the SRAMs aside), an estimate with RTL activity on the final netlists | `make idle-power` on array-route-2 and tile-route-2 | 3e76fa9 |
 
 The tile draws 15.3 mW at TT over the virus run's sustained window, by the
 sign-off's power check on the extracted final netlist.
@@ -81,6 +81,10 @@ exact bound.
 - Flat timing of the whole array (`make flat-timing`) fails on the final
   databases: its parser meets a boundary path from `scan_in[14]` that it
   cannot read to the end, so the boundary budget has no flat figure yet.
+- Idle power is 14.44% of full load, close to the 15% limit. The top's
+  registers are no longer gated, and its clock network, with the leaf
+  delay buffers, is 69% of the idle cell power. At placement, without a
+  clock tree and with inferred gates, the estimate was 2.32%.
 - The static IR maps of both levels are in runs/images, from the sign-off
   runs (run record "Top sign-off, first run").
 - Surviving bench mutants. At the top, the enable of tile 7's clock gate
