@@ -31,10 +31,19 @@ own run passed, so the top's levels check reads a passing tile.
    * - lvs
      - fail: the four mirrored south tiles stand off their places in the GDS,
        so the connections were not traced
+   * - drc
+     - fail, 2 of 16 items: the same tile placement, and M4 spacing and bend
+       markers (98 to 122 a rule) where the router left violations
+   * - mutants, levels, goals
+     - pass
 
-The misses stand in ``signoff/pending`` with their figures. Checks that had
-not ended when this record was written (drc, mutants, levels, goals,
-record) are in the run's report and the next record.
+The run ended::
+
+    SIGNOFF FAIL fea_array (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 93 minutes, most of it in the DRC deck. The misses stand in
+``signoff/pending`` with their figures, and its 19 main figures are in
+``runs/signoff.csv``.
 
 The project's own measurements on the same databases: the SLVT share is
 4.0% of the top's 32,926 cells and 11.7% of the tile's. Scan shift through

@@ -63,9 +63,9 @@ exact bound.
 ## Open items and known weaknesses
 
 - The top is not signed off. Its first full sign-off run
-  (array-signoff-1, run record "Top sign-off") fails routing, IR drop,
-  slack, electrical, clocks and LVS, each listed in `signoff/pending` with
-  its figure. The detailed router was capped at three passes to reach GDS
+  (array-signoff-1, run record "Top sign-off, first run") passes 22 checks
+  and fails routing, DRC, IR drop, slack, electrical, clocks and LVS, each listed in `signoff/pending` with
+  its figure. The top draws 231 mW at TT in the virus run. The detailed router was capped at three passes to reach GDS
   in this pass and left 2,594 violations; the uncapped router reached 27
   after 14 passes. The timing, slew and IR figures of the top are those of
   that layout.
