@@ -279,11 +279,16 @@ proc clock_buffer {name x y input} {
   return $net
 }
 
-# register tree root at the die centre
-# The clk port is on the west edge. The registers hang on a buffer at the centre of the die, fed
-# from the port by a root buffer and a repeater along the spine centre line, and the tree is built
-# below it. The tree builder starts at the middle of its sinks either way, so this moves only the
-# trunk: the slack and skew after the tree came out as with the port as the root.
+# register tree root at the die centre, and four regional roots
+# The clk port is on the west edge. A root buffer and a repeater along the spine centre line carry
+# clk to a buffer at the centre of the die. With one tree below that buffer, the builder fed the
+# east end, where the feature buffer holds 2,000 registers, through leaf nets of over 120 um from
+# branch buffers in the middle of the die. Their extracted delay was 50 ps over the placement
+# estimate, so the east end came 70 to 110 ps after the west end on the routed layout, while the
+# tree had balanced it. The die is therefore cut into four regions of equal width. Each region's
+# registers hang on a root of their own at their centroid, and the tree builder builds one compact
+# tree for each. The centre buffer drives one trunk buffer for each half of the die at its quarter
+# point, and each of those drives the roots of its two regions.
 set port_box [lindex [[$block findBTerm clk] getBPins] 0]
 set spine_centre [[lindex [$port_box getBoxes] 0] yMin]
 set die [$block getDieArea]
@@ -297,12 +302,44 @@ foreach iterm [$clock_net getITerms] {
 set net [clock_buffer clk_tree_root [expr {3 * $dbu}] $spine_centre $clock_net]
 set net [clock_buffer clk_tree_repeater [expr {$die_centre / 2}] $spine_centre $net]
 set centre_net [clock_buffer clk_tree_centre $die_centre $spine_centre $net]
+
+set region_count 4
+set region_sinks [dict create]
 foreach iterm $register_pins {
-  $iterm disconnect
-  $iterm connect $centre_net
+  lassign [$iterm getAvgXY] found x y
+  set region [expr {min($region_count - 1, int(double($x - [$die xMin]) * $region_count / [$die dx]))}]
+  dict lappend region_sinks $region [list $x $y $iterm]
+}
+if {[dict size $region_sinks] != $region_count} {
+  error "expected registers in each of the $region_count clock regions, found [dict size $region_sinks]"
+}
+set half_nets [dict create]
+foreach half {0 1} side {west east} {
+  set x [expr {[$die xMin] + (2 * $half + 1) * [$die dx] / 4}]
+  dict set half_nets $half [clock_buffer clk_tree_$side $x $spine_centre $centre_net]
+}
+set region_nets {}
+for {set region 0} {$region < $region_count} {incr region} {
+  set sinks [dict get $region_sinks $region]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 0]
+    incr sum_y [lindex $sink 1]
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  set net [clock_buffer clk_tree_region_$region $x $y [dict get $half_nets [expr {$region / 2}]]]
+  foreach sink $sinks {
+    [lindex $sink 2] disconnect
+    [lindex $sink 2] connect $net
+  }
+  lappend region_nets [$net getName]
+  puts [format "clock region %d: %d registers, root at (%.1f, %.1f) um" $region [llength $sinks] \
+    [um $x] [um $y]]
 }
 detailed_placement
-puts "[llength $register_pins] clk registers hang on clk_tree_centre"
+puts "[llength $register_pins] clk registers hang on $region_count regional roots below clk_tree_centre"
 
 # register trees of clk and ring_clk
 estimate_parasitics -placement
@@ -310,7 +347,7 @@ estimate_parasitics -placement
 set ring_net [[$block findBTerm ring_clk] getNet]
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -clk_nets [list [$centre_net getName] [$ring_net getName]]
+  -clk_nets [concat $region_nets [list [$ring_net getName]]]
 set_propagated_clock [all_clocks]
 
 # whether a net hangs on a port through buffers and inverters only

@@ -213,14 +213,16 @@ foreach inst [concat $tiles $feature_rams $program_rams] {
 tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
 
 # pins
-# The hit, ring, clock, reset and scan pins are on the west edge, the feature pins on the east edge,
-# both on the horizontal layers M4 and M6. Both clocks enter at the spine's centre line, where the
-# clock trunk runs.
+# The hit, ring, clock, reset and scan pins are on the west edge on the horizontal layers M4 and M6,
+# the feature pins on the east edge on M4 (pins.tcl). Both clocks enter at the spine's centre line,
+# where the clock trunk runs. The grid, built next, leaves room around the pins placed here; the
+# place stage places all but the clocks again, clear of the grid's M6 straps.
 set spine_centre [expr {$spine_bottom + $spine / 2}]
 place_pin -pin_name clk -layer M6 -location [list 0 [um $spine_centre]] -pin_size {0.064 0.032} -force_to_die_boundary
 place_pin -pin_name ring_clk -layer M6 -location [list 0 [um [expr {$spine_centre + 4 * $dbu}]]] \
   -pin_size {0.064 0.032} -force_to_die_boundary
 
+set pins_before_grid 1
 source flow/fea_array/pins.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -28,8 +28,47 @@ tee -file $out/timing.rpt -append {report_worst_slack -min -digits 1}
 # setup and hold repair on the routed estimate
 # Resized and new cells are legalized and their nets routed again in the same pass.
 global_route -start_incremental
+
+# clock halves
+# Both clock trunks split at the die centre into a west and an east buffer (clk_tree_west and
+# clk_tree_east for the registers, clk_gate_west and clk_gate_east for the tile gates). The tree
+# stage balances them on the placement estimate, and on this routed estimate the east half of the
+# register tree came 63 ps after the west half. The early half of each trunk is delayed by whole
+# buffers ahead of its trunk buffer until the two halves lie within half a buffer.
+source flow/fea_array/clock_halves.tcl
+
+# The legalizer that places each inserted buffer is set up by a first detailed placement, which
+# moves nothing here.
+detailed_placement
+set half_delays 0
+foreach trunk {tree gate} tiles {0 1} {
+  set means [half_means $tiles]
+  puts [format "clk_%s halves at SS before balance: west %.1f ps, east %.1f ps" $trunk \
+    [dict get $means west] [dict get $means east]]
+  set gap [expr {[dict get $means east] - [dict get $means west]}]
+  set early [expr {$gap > 0 ? "west" : "east"}]
+  set stages [expr {int(round(abs($gap) / $step_estimate))}]
+  set buffer [$block findInst clk_${trunk}_$early]
+  if {$buffer eq "NULL"} {
+    error "no trunk buffer clk_${trunk}_$early"
+  }
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    incr half_delays
+    insert_buffer -load_pins [list clk_${trunk}_$early/A] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clk_half_delay_$half_delays -net_name clk_half_delay_$half_delays
+  }
+  estimate_parasitics -global_routing
+  set means [half_means $tiles]
+  puts [format "clk_%s halves at SS after %d buffers ahead of clk_%s_%s: west %.1f ps, east %.1f ps" $trunk \
+    $stages $trunk $early [dict get $means west] [dict get $means east]]
+}
 unset_case_analysis [get_ports scan_en]
-repair_design
+# The routed wires came out longer than this estimate: 90 pins behind buffers that drive 60 to 80
+# loads were over the slew limit on the extracted layout and none here. Repair aims below the
+# limits by ARRAY_SLEW_MARGIN_PCT.
+repair_design -slew_margin $::env(ARRAY_SLEW_MARGIN_PCT) -cap_margin $::env(ARRAY_SLEW_MARGIN_PCT)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
