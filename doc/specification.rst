@@ -658,6 +658,17 @@ free tree only coarsely. With inferred gates the top's leaves spread by over
 arrival (run record "Top clock tree"). The test enable of every gate is
 ``scan_en``.
 
+The register tree hangs below a buffer at the die centre, which drives one
+trunk buffer for each half of the die, and each of those the roots of two
+regions: the die is cut into four regions of equal width, and each region's
+registers get a tree of their own from a root at their centroid. With one
+tree for the whole die, the east end was fed through leaf nets of over 120 um
+and came 70 to 110 ps after the west end once extracted, although the tree
+had balanced it on the placement estimate (run record "Top routed clean of
+the core"). Global routing balances the two halves of both trunks by whole
+buffers on its own estimate, and the ECO does so again on the extracted wires
+(run record "Top with regional clock roots").
+
 Each SRAM clock pin has a buffer of its own, fed from the register tree at
 the level that clocks the SRAM about 70 ps ahead of the registers near it.
 The SRAM inputs need 50 ps of hold and its read data changes about 200 ps
@@ -762,6 +773,14 @@ The outline is a 2:1 rectangle. Tiles sit in two rows of four on either side
 of a horizontal spine that holds the SRAMs and the top logic. Hits and the
 ring enter on the west edge, features leave on the east edge, and tile ports
 face the spine.
+
+The feature pins stand at equal steps along the whole east edge on M4, in bit
+order, with the handshake, query and tag pins in the middle, so that each
+lane's output stage can lie beside its pins, in the free corners east of the
+tiles. Left to the pin placer they crowded into 30 um of the edge beside the
+spine, and the output stage lay up to 80 um west of them. The west pins are
+placed by the pin placer on M4 and M6, clear of every stretch of the edge
+that an M6 supply strap reaches.
 
 Tile size
 ~~~~~~~~~

@@ -51,6 +51,8 @@ ARRAY_LAYER_ADJUSTMENT := M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.1
 ARRAY_ROUTE_END_ITER := 19
 # The ECO's router starts from the routed layout, so it has fewer passes.
 ARRAY_ECO_END_ITER := 4
+# the setup ECO aims this far above zero on the extracted wires
+ARRAY_SETUP_ECO_MARGIN_PS := 5
 # drives a long wire in place of a gate that is over its capacitance limit on the routed layout
 ARRAY_ECO_DRIVE_BUFFER := BUFx6f_ASAP7_75t_R
 ARRAY_GATE_SPAN_UM := 60
@@ -86,7 +88,7 @@ ARRAY_CTS_SETTINGS := $(ARRAY_CORNER_SETTINGS) DONT_USE MIN_ROUTING_LAYER ARRAY_
   ARRAY_HOLD_MARGIN_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_PORT_SKEW_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS
 export ARRAY_RTL ARRAY_TILE_LEF ARRAY_TILE_LIB_SS ARRAY_TILE_LIB_FF ARRAY_SRAM_LEFS ARRAY_SRAM_LIBS ARRAY_BLACKBOXES
 export ARRAY_CHANNEL_UM ARRAY_PIN_CHANNEL_UM ARRAY_SHARED_PIN_CHANNEL_UM ARRAY_HALO_UM ARRAY_PIN_STRAP_CLEARANCE_UM
-export ARRAY_SLEW_MARGIN_PCT ARRAY_ROUTE_END_ITER ARRAY_ECO_END_ITER ARRAY_ECO_DRIVE_BUFFER ARRAY_LAYER_ADJUSTMENT ARRAY_SRAM_HOLD_MARGIN_PS ARRAY_TILE_GATE_CELL ARRAY_HOLD_MARGIN_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_PORT_SKEW_PS ARRAY_MAX_ROUTING_LAYER ARRAY_MAX_SUPPLY_LAYER ARRAY_BUMP_PITCH_UM ARRAY_BUMP_SIZE_UM ARRAY_PLACE_DENSITY
+export ARRAY_SETUP_ECO_MARGIN_PS ARRAY_SLEW_MARGIN_PCT ARRAY_ROUTE_END_ITER ARRAY_ECO_END_ITER ARRAY_ECO_DRIVE_BUFFER ARRAY_LAYER_ADJUSTMENT ARRAY_SRAM_HOLD_MARGIN_PS ARRAY_TILE_GATE_CELL ARRAY_HOLD_MARGIN_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_PORT_SKEW_PS ARRAY_MAX_ROUTING_LAYER ARRAY_MAX_SUPPLY_LAYER ARRAY_BUMP_PITCH_UM ARRAY_BUMP_SIZE_UM ARRAY_PLACE_DENSITY
 
 array_env := BUILD_DIR=$(ARRAY_BUILD) SDC=$(ARRAY_SDC) SCAN_CHAINS='$(ARRAY_SCAN_CHAINS)' \
   SCAN_MAX_LENGTH=$(ARRAY_SCAN_MAX_LENGTH)
@@ -162,16 +164,29 @@ $(eval $(call content_stamp,$(ARRAY_BUILD)/eco/inputs.sha,\
 $(ARRAY_BUILD)/eco/fea_array.odb: $(ARRAY_BUILD)/eco/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/eco/eco.log,flow/fea_array/eco.tcl,$(array_env))
 
+# setup ECO on the layout after the hold ECO: cell sizes alone, on its extracted wires
+$(ARRAY_BUILD)/eco/fea_array.spef: $(ARRAY_BUILD)/eco/fea_array.odb flow/fea_array/extract.tcl
+	$(call openroad,$(ARRAY_BUILD)/eco/extract.log,flow/fea_array/extract.tcl,$(array_env) EXTRACT_STAGE=eco)
+
+$(eval $(call content_stamp,$(ARRAY_BUILD)/eco_setup/inputs.sha,\
+  $(ARRAY_BUILD)/eco/fea_array.odb $(ARRAY_BUILD)/eco/fea_array.spef flow/fea_array/eco_setup.tcl \
+  flow/fea_array/corners.tcl $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER \
+  ARRAY_SETUP_ECO_MARGIN_PS))
+$(ARRAY_BUILD)/eco_setup/fea_array.odb: $(ARRAY_BUILD)/eco_setup/inputs.sha
+	$(call openroad,$(ARRAY_BUILD)/eco_setup/eco_setup.log,flow/fea_array/eco_setup.tcl,$(array_env))
+
 $(eval $(call content_stamp,$(ARRAY_BUILD)/final/inputs.sha,\
-  $(ARRAY_BUILD)/eco/fea_array.odb flow/fea_array/finish.tcl $(TILE_COMMON),$(ARRAY_SESSION_SETTINGS) FILL_CELLS TAP_CELL))
+  $(ARRAY_BUILD)/eco_setup/fea_array.odb flow/fea_array/finish.tcl $(TILE_COMMON),$(ARRAY_SESSION_SETTINGS) FILL_CELLS TAP_CELL))
 $(ARRAY_BUILD)/final/fea_array.odb: $(ARRAY_BUILD)/final/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/final/finish.log,flow/fea_array/finish.tcl,$(array_env))
 $(ARRAY_BUILD)/final/fea_array.def $(ARRAY_BUILD)/final/fea_array.v: $(ARRAY_BUILD)/final/fea_array.odb
 
 # stream, with the tile's own layout and the kit's cells
+# The final database is named as well as its DEF: the DEF's rule has no recipe, and a make run that
+# rebuilt the database left the GDS of the run before.
 # The kit has no layout of either SRAM, so both stay black boxes in the GDS.
 ARRAY_TILE_GDS ?= $(TILE_BUILD)/final/fea_tile.gds
-$(ARRAY_BUILD)/final/fea_array.gds: $(ARRAY_BUILD)/final/fea_array.def $(ARRAY_TILE_GDS) flow/fea_array/stream.py
+$(ARRAY_BUILD)/final/fea_array.gds: $(ARRAY_BUILD)/final/fea_array.def $(ARRAY_BUILD)/final/fea_array.odb $(ARRAY_TILE_GDS) flow/fea_array/stream.py
 	$(PYTHON_KLAYOUT) flow/fea_array/stream.py $< $@ --top fea_array --technology $(LAYOUT_TECHNOLOGY) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(ARRAY_SRAM_LEFS) $(ARRAY_TILE_LEF)) \
 	  $(addprefix --gds ,$(CELL_GDS) $(ARRAY_TILE_GDS)) --black-box '$(subst $() ,|,$(ARRAY_SRAMS))' \
@@ -189,12 +204,13 @@ $(ARRAY_BUILD)/final_report/%/timing.rpt: $(ARRAY_BUILD)/final/fea_array.spef fl
 	$(call openroad,$(ARRAY_BUILD)/final_report/$*.log,flow/fea_array/timing.tcl,\
 	  $(array_env) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call upper,$(word 2,$(subst _, ,$*))))
 
-$(ARRAY_BUILD)/final_report/drc.rpt: $(ARRAY_BUILD)/eco/fea_array.odb
+$(ARRAY_BUILD)/final_report/drc.rpt: $(ARRAY_BUILD)/eco_setup/fea_array.odb
 	@mkdir -p $(@D)
 	@echo "router violations: $$(grep -c '^violation type' $(ARRAY_BUILD)/route/drc.rpt) after routing," \
-	  "$$(grep -c '^violation type' $(ARRAY_BUILD)/eco/drc.rpt) after the ECO" | tee $@
+	  "$$(grep -c '^violation type' $(ARRAY_BUILD)/eco/drc.rpt) after the ECO," \
+	  "$$(grep -c '^violation type' $(ARRAY_BUILD)/eco_setup/drc.rpt) after the setup ECO" | tee $@
 
-$(ARRAY_BUILD)/final/fea_array.png: $(ARRAY_BUILD)/final/fea_array.def scripts/layout_image.py
+$(ARRAY_BUILD)/final/fea_array.png: $(ARRAY_BUILD)/final/fea_array.def $(ARRAY_BUILD)/final/fea_array.odb scripts/layout_image.py
 	$(PYTHON_KLAYOUT) scripts/layout_image.py $< $@ \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(ARRAY_SRAM_LEFS) $(ARRAY_TILE_LEF)) --layers $(LAYER_COLOURS) \
 	  --technology $(LAYOUT_TECHNOLOGY) --show "M7 drawing" --show "M8 drawing" --show "M4 pin" --show "M3 pin" \
@@ -215,7 +231,7 @@ $(ARRAY_BUILD)/report/floorplan.rpt: $(ARRAY_BUILD)/place/fea_array.odb $(TILE_B
 
 # targets
 .PHONY: array array-synth array-floorplan array-place array-report array-check array-ci array-early
-.PHONY: array-cts array-global-route array-route array-eco array-final array-gds array-final-report
+.PHONY: array-cts array-global-route array-route array-eco array-eco-setup array-final array-gds array-final-report
 array-synth: $(ARRAY_BUILD)/synth/fea_array.v
 array-floorplan: $(ARRAY_BUILD)/pdn/fea_array.odb $(ARRAY_BUILD)/pdn/bumps.check
 array-place: $(ARRAY_BUILD)/place/fea_array.odb $(ARRAY_BUILD)/pdn/bumps.check
@@ -224,6 +240,7 @@ array-cts: $(ARRAY_BUILD)/cts/fea_array.odb
 array-global-route: $(ARRAY_BUILD)/global_route/fea_array.odb
 array-route: $(ARRAY_BUILD)/route/fea_array.odb
 array-eco: $(ARRAY_BUILD)/eco/fea_array.odb
+array-eco-setup: $(ARRAY_BUILD)/eco_setup/fea_array.odb
 array-final: $(ARRAY_BUILD)/final/fea_array.odb
 array-gds: $(ARRAY_BUILD)/final/fea_array.gds $(ARRAY_BUILD)/pdn/bumps.check
 array-final-report: $(ARRAY_TIMING_REPORTS) $(ARRAY_BUILD)/final_report/drc.rpt $(ARRAY_BUILD)/final/fea_array.png

@@ -114,13 +114,13 @@ $(TILE_BUILD)/final/fea_tile.odb: $(TILE_BUILD)/final/inputs.sha
 $(TILE_BUILD)/final/fea_tile.def $(TILE_BUILD)/final/fea_tile.v $(TILE_BUILD)/final/fea_tile.spef: \
   $(TILE_BUILD)/final/fea_tile.odb
 
-$(TILE_BUILD)/final/fea_tile.gds: $(TILE_BUILD)/final/fea_tile.def flow/fea_tile/stream.py
+$(TILE_BUILD)/final/fea_tile.gds: $(TILE_BUILD)/final/fea_tile.def $(TILE_BUILD)/final/fea_tile.odb flow/fea_tile/stream.py
 	$(PYTHON_KLAYOUT) flow/fea_tile/stream.py $< $@ --top fea_tile --technology $(LAYOUT_TECHNOLOGY) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) > $(TILE_BUILD)/final/stream.log 2>&1 \
 	  || { cat $(TILE_BUILD)/final/stream.log; exit 1; }
 	@tail -n 2 $(TILE_BUILD)/final/stream.log
 
-$(TILE_BUILD)/final/fea_tile.png: $(TILE_BUILD)/final/fea_tile.def scripts/layout_image.py
+$(TILE_BUILD)/final/fea_tile.png: $(TILE_BUILD)/final/fea_tile.def $(TILE_BUILD)/final/fea_tile.odb scripts/layout_image.py
 	$(PYTHON_KLAYOUT) scripts/layout_image.py $< $@ \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --layers $(LAYER_COLOURS) \
 	  --technology $(LAYOUT_TECHNOLOGY) \

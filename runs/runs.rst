@@ -179,6 +179,16 @@ table.
      - 0
      - 3
      - 87,317 with SRAMs
+   * - array-route-4
+     - 0808578
+     - ``fea_array``
+     - GDS, sign-off
+     - -7.9
+     - -27.7
+     - +8.9
+     - 0
+     - 0
+     - 87,124 with SRAMs
 
 Records
 -------
@@ -200,3 +210,5 @@ Records
    array_grid
    array_route_3
    array_signoff_2
+   array_route_4
+   array_signoff_3

@@ -1,7 +1,7 @@
 source flow/common/session.tcl
 set build $::env(BUILD_DIR)
 set out $build/final
-read_db $build/eco/fea_array.odb
+read_db $build/eco_setup/fea_array.odb
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

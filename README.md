@@ -8,11 +8,13 @@ ten feature words of 512 bits. The top (`fea_array`) holds the input stage,
 the broadcast and drain pipelines, eight program SRAMs, four feature SRAMs
 and a configuration ring on its own clock.
 
-![Routed top, run array-route-3: the spine with four program SRAM pairs, two feature SRAM pairs and the top cells, tiles above and below, under the M8 strap mesh](runs/images/fea_array_final.png)
+![Routed top, run array-route-4: the spine with four program SRAM pairs, two feature SRAM pairs and the top cells, tiles above and below, under the M8 strap mesh; the feature pins run along the whole east edge](runs/images/fea_array_final.png)
 
 The design is **not signed off**. Both levels have been built to GDS from
-the frozen RTL. The tile passes every check of the sign-off command; the
-top's second sign-off run and its open items are listed below.
+the frozen RTL. The tile passes every check of the sign-off command. The
+top's third sign-off run (array-signoff-3, on the layout of array-route-4)
+fails only its slack check, by 7.9 ps at the output ports; its open items
+are listed below.
 
 ## RTL freeze
 
@@ -29,18 +31,18 @@ from a report, a review or a failing test, written in its commit.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF | +43.0 ps setup, +7.3 ps hold, routed and extracted; sign-off slack passes (30 of 30) | tile-route-2, `signoff run signoff/fea_tile.toml` | 32d51f7 |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF | -140.4 ps setup at output ports and -118.2 ps inside at SS, -44.7 ps hold at FF, all at the feature buffer's pointer registers (open) | array-route-3, `signoff run signoff/fea_array.toml` | 2133948 |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF | -7.9 ps setup at output ports (9 of 584) and -0.7 ps inside (1 endpoint) at SS; hold passes (open) | array-route-4, `signoff run signoff/fea_array.toml` | 0808578 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
 | Query switch (exception) | start beat at state by edge M + 11 | 21 | `make latency` | 744d0d8 |
-| SLVT share | at most 35% of cells | 11.7% tile (final netlist), 5.1% top (final netlist) | tile-route-2, array-route-3, `make slvt-final` | 2133948 |
+| SLVT share | at most 35% of cells | 11.7% tile (final netlist), 0.9% top (final netlist) | tile-route-2, array-route-4, `make slvt-final` | 0808578 |
 | Tile shape | square within 1.2:1, 56% start | 102.600 x 85.860 um (1.195:1), 56% start | tile-place-2 | dec4f14 |
 | Die outline | 2:1 | 477.36 x 238.68 um | floorplan in `make ci` | dec4f14 |
 | Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
-| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.32% (VSS); top 1.63% (VDD) and 1.56% (VSS) at 231.3 mW | sign-off ir on array-route-3, `make ir-maps` on ir-grid-trial | 2133948 |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.32% (VSS); top 1.62% (VDD) and 1.41% (VSS) at 226.5 mW | sign-off ir on array-route-4 (array-signoff-3), `make ir-maps` on array-signoff-3 | 0808578 |
 | Idle power | at most 15% of full load | 14.44% (26.2 mW idle against 181.3 mW sustained, cell power with the SRAMs aside), an estimate with RTL activity on the final netlists | `make idle-power` on array-route-3 and tile-route-2 | 2133948 |
 
 The tile draws 15.3 mW at TT over the virus run's sustained window, by the
@@ -49,7 +51,7 @@ sign-off's power check on the extracted final netlist.
 Cell counts: the tile synthesizes to 34,841 cells and holds 37,526 in its
 final netlist with scan, the clock tree and repair buffers. The top without
 its tiles synthesizes to 24,225 cells (the limit for the synthesized
-netlist is 39,000) and holds 33,609 cells in its final netlist (array-route-3). The
+netlist is 39,000) and holds 31,805 cells in its final netlist (array-route-4). The
 statement of work estimated 24,500 cells a tile, so the tile holds ten
 machines rather than the planned twelve (run record "Trial synthesis of the
 tile").
@@ -62,51 +64,50 @@ exact bound.
 
 ## Open items and known weaknesses
 
-- The top is not signed off. Its second sign-off run (array-signoff-2,
-  run record "Top sign-off, second run") on the layout of array-route-3
-  fails routing, LVS, slack, clocks and electrical, each listed in
-  `signoff/pending` with its figure. Its DRC deck had not finished when
-  this was written. The detailed router now converges, to three violations
-  after 20 passes.
-- Routing, DRC and LVS: pins on M6 at both die edges lie on or next to the
-  M6 supply straps, since the pins are placed before the grid and do not
-  avoid the strap tracks. The router flags three of them and the sign-off
-  finds five shorts. The pin placement has to leave those tracks free,
-  which takes a new floorplan.
-- Timing of the feature buffer's control registers. The output pointer
-  copies (`lane_select`) are clocked 67 ps after the reference register,
-  and their paths to `feat_data` end in a gate that drives a long wire to
-  the port buffer: output setup misses by 140.4 ps at SS. The same
-  registers take `feat_ready` from its port, so their input paths miss
-  setup by 118.2 ps at SS and hold by 44.7 ps at FF; the ECO left those
-  six hold misses for lack of setup slack. The port registers reach up to
-  112.6 ps from the mean clock arrival (limit 46.9 ps). The fix is an
-  output stage placed at the east edge on a clock branch of its own; a
-  trial that moved the late registers to earlier leaves made the paths
-  worse.
-- The top's IR drop is under its 2.0% share with the new grid: 1.63% on
-  VDD and 1.56% on VSS at 231.3 mW in the second sign-off run (run record
-  "Top sign-off, second run"), and 1.63% and 1.49% on the array-route-2
-  layout (run record "Top grid on M8 and M9").
+- The top is not signed off. Its third sign-off run (array-signoff-3, run
+  record "Top sign-off, third run") on the layout of array-route-4 passes
+  every check but slack: output setup misses by 7.9 ps at SS at 9 of the
+  584 output ports (`feat_data`, from the `lane_select` copies through the
+  lane multiplexer), and one path from `hit_data[96]` to `hit_ready` by
+  0.7 ps. Routing, DRC (231 of 1,152 windows) and LVS pass; the port
+  registers lie within 28.3 ps of the mean clock arrival (limit 46.9 ps);
+  no pin is over a slew or capacitance limit; the static IR drop is 1.62%
+  on VDD and 1.41% on VSS at 226.5 mW (limit 2.0%).
+- Setup ECO: a stage after the hold ECO (`make array-eco-setup`) changes
+  the threshold flavour of cells on the failing paths on the routed
+  layout, with their extracted timing, and undoes any change of size, so
+  that no wire is routed again. On array-route-4 it changed 87 cells and
+  read +1.7 ps of setup slack at SS in its own session (-10.4 ps before,
+  in the same session; the sign-off read -7.9 ps). The sign-off run on
+  that layout had not finished when this was written.
+- The clock tree now has four regional roots below the die centre, and
+  global routing and the ECO balance the trunk's two halves by whole
+  buffers (run record "Top with regional clock roots"). Global routing's
+  estimate put three buffers on the west half, which the extracted wires
+  showed to be 49 ps too many; the ECO took two out. The balance by the
+  routed estimate is coarse, and the ECO's correction is whole buffers.
+- The feature pins stand at equal steps along the whole east edge on M4,
+  and the west pins keep clear of the M6 supply straps; the edge shorts of
+  array-route-3 are gone.
 - The port report of the top's timing sessions stops with a parse error
   once the extracted wires are loaded; the path-group slack is reported.
 - Flat timing of the whole array (`make flat-timing`) on array-route-3
-  fails: setup -131.7 ps at SS and hold -53.3 ps at FF in functional mode,
-  the same feature buffer paths as the top alone (hold inside the flat
-  array reads 8.6 ps worse than the top's own). Across the tile boundaries the worst setup
-  slack is +223.2 ps and the worst hold slack 0.0 ps at FF (tile 3's
-  `drain_data` to the drain column register), and the register paths
-  across a boundary are skewed by up to 132.0 ps against the script's 30 ps
-  bound. The script stopped after its table on printing a port path, which
-  has no skew; that is fixed, and its parser test runs in `make ci`.
-- Idle power is 14.44% of full load on the final netlists of array-route-3
-  (14.44% on array-route-2 as well), close to the 15% limit. The top's
-  registers are no longer gated, and its clock network, with the leaf
-  delay buffers, is 69% of the idle cell power. At placement, without a
-  clock tree and with inferred gates, the estimate was 2.32%.
-- The static IR maps are in runs/images: the tile's from its sign-off run,
-  the top's from run ir-grid-trial with the tiles' power (run record "Top
-  grid on M8 and M9").
+  failed: setup -131.7 ps at SS and hold -53.3 ps at FF in functional mode,
+  and across the tile boundaries the worst hold slack was 0.0 ps at FF and
+  the register paths were skewed by up to 132.0 ps against the script's
+  30 ps bound. Its run on array-route-4 had not finished when this was
+  written.
+- Idle power was 14.44% of full load on the final netlists of
+  array-route-3, close to the 15% limit; it has not been measured on
+  array-route-4. The top's clock network, with its leaf delay buffers, was
+  69% of the idle cell power.
+- The static IR maps in runs/images are the tile's from its sign-off run
+  and the top's from array-signoff-3 (`fea_array_ir_*_signoff_3.png`, run
+  record "Top sign-off, third run"), with the earlier maps of run
+  ir-grid-trial kept for its record.
+- `make signoff` has not been run from a clean checkout end to end; its
+  steps were run one by one on the build folders of tile-route-2 and
+  array-route-4.
 - Surviving bench mutants. At the top, the enable of tile 7's clock gate
   stuck at 1 changes only power and cannot be seen at the ports, and a
   program request taken again while the port is busy repeats an identical
@@ -122,8 +123,8 @@ exact bound.
 - A start beat that cuts an open document and also ends a document waits
   about M cycles for a second free shadow bank, so the 9-cycle latency
   holds only for well-formed streams.
-- The top's clock tree balances its leaves with whole delay buffers (about
-  1,600), which costs area and clock power.
+- The top's clock tree balances its leaves with whole delay buffers (1,080
+  in array-route-4), which costs area and clock power.
 - The kit has no antenna rules and no LVS deck; the sign-off traces the
   GDS's metal to the cells' pins instead.
 
@@ -150,14 +151,15 @@ mode and every check), and then the project's own measurements on the same
 databases: SLVT share, idle power, flat timing, IR maps, scan shift through
 every chain of both final netlists, the latency probe, the four-state
 simulation and the floorplan check. Every step runs even when an earlier one
-fails, and `build/signoff/summary.rpt` lists each outcome. It takes about
+fails, and `build/signoff/summary.rpt` lists each outcome. It takes
 about six hours on 8 threads. Keep one THREADS value for every run of a build
 folder, since the stages are rebuilt when it changes.
 
 Other targets: `make tile` (tile to GDS, views and reports), `make array`
 (top to placement and the floorplan check), `make array-route`,
-`make array-eco` (hold buffers on the routed layout from its extracted
-timing), `make array-gds`,
+`make array-eco` (clock halves, slew and hold on the routed layout from its
+extracted timing), `make array-eco-setup` (setup by cell sizes on the
+layout after that ECO), `make array-gds`,
 `make array-final-report`, `make latency`, `make xcheck`,
 `make array-bumps` (copies the grid stage's bump feed points into the
 sign-off configuration).
