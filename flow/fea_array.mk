@@ -170,10 +170,12 @@ $(ARRAY_BUILD)/eco/fea_array.spef: $(ARRAY_BUILD)/eco/fea_array.odb flow/fea_arr
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/eco_setup/inputs.sha,\
   $(ARRAY_BUILD)/eco/fea_array.odb $(ARRAY_BUILD)/eco/fea_array.spef flow/fea_array/eco_setup.tcl \
+  flow/fea_array/eco_setup_apply.tcl \
   flow/fea_array/corners.tcl $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER \
   ARRAY_SETUP_ECO_MARGIN_PS))
 $(ARRAY_BUILD)/eco_setup/fea_array.odb: $(ARRAY_BUILD)/eco_setup/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/eco_setup/eco_setup.log,flow/fea_array/eco_setup.tcl,$(array_env))
+	$(call openroad,$(ARRAY_BUILD)/eco_setup/apply.log,flow/fea_array/eco_setup_apply.tcl,$(array_env))
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/final/inputs.sha,\
   $(ARRAY_BUILD)/eco_setup/fea_array.odb flow/fea_array/finish.tcl $(TILE_COMMON),$(ARRAY_SESSION_SETTINGS) FILL_CELLS TAP_CELL))

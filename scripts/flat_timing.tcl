@@ -95,15 +95,15 @@ puts "clocks [expr {$::env(FLAT_PROPAGATED) ? "propagated" : "ideal"}]"
 # OpenSTA passes no rising edge through an ICG whose test enable is held at 1, which would leave
 # every register behind the tile gates untimed in scan shift. The test enable is set to 0 on those
 # gates alone, so that the clock passes as the enable allows and the timer traces it.
-set held 0
+set held [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   set pin [get_pins [get_full_name $cell]/SE]
   if {[sta::pin_sim_logic_value $pin] eq "1"} {
     set_case_analysis 0 $pin
-    incr held
+    dict set held [get_full_name $pin] 1
   }
 }
-puts "test enable released at $held clock gates"
+puts "test enable released at [dict size $held] clock gates"
 
 # An endpoint or input that check_setup lists still counts as constrained when set_max_delay bounds
 # a path through it, as it does for the asynchronous resets.
@@ -111,6 +111,12 @@ set setup [captured {check_setup -verbose -unconstrained_endpoints -no_input_del
 foreach line [split $setup "\n"] {
   set line [string trim $line]
   if {$line eq "" || [regexp {^Warning: There (is|are) \d+ } $line]} {
+    continue
+  }
+  # The timer warns that each gate released above holds 0 against the 1 that scan_en propagates.
+  # That warning is expected on those pins alone; on any other pin it is listed below.
+  if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} \
+      $line -> pin] && [dict exists $held $pin]} {
     continue
   }
   set ports [get_ports -quiet $line]

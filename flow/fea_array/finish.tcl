@@ -21,6 +21,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Every signal and clock net that joins two pins or more must have its wire: a closed incremental
+# global route once took up the wires of 191 nets, which only the sign-off's parasitics check saw.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wire: [lrange $unrouted 0 4]"
+}
+
 # database and DEF go out ahead of extraction, which drops the router's patches
 write_db $out/fea_array.odb
 write_def $out/fea_array.def

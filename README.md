@@ -73,13 +73,22 @@ exact bound.
   registers lie within 28.3 ps of the mean clock arrival (limit 46.9 ps);
   no pin is over a slew or capacitance limit; the static IR drop is 1.62%
   on VDD and 1.41% on VSS at 226.5 mW (limit 2.0%).
-- Setup ECO: a stage after the hold ECO (`make array-eco-setup`) changes
-  the threshold flavour of cells on the failing paths on the routed
-  layout, with their extracted timing, and undoes any change of size, so
-  that no wire is routed again. On array-route-4 it changed 87 cells and
-  read +1.7 ps of setup slack at SS in its own session (-10.4 ps before,
-  in the same session; the sign-off read -7.9 ps). The sign-off run on
-  that layout had not finished when this was written.
+- Setup ECO: a stage after the hold ECO (`make array-eco-setup`) lets
+  timing repair change cells on the failing paths of the routed layout, at
+  SS with its extracted wires, keeps only the changes within a cell's
+  footprint (threshold flavours) and makes them on the routed database in
+  a session of its own, so that every wire stays. On array-route-4 it
+  changes 65 cells and reads +4.2 ps of setup slack at SS in its session
+  (-7.9 ps before, as at the sign-off). Its first version made the changes
+  in the repair's session, whose global router then took up the wires of
+  191 nets; the sign-off's parasitics check failed on them, and the finish
+  stage now stops on any routed net without its wire. A second version read
+  the constraints before the extracted wires, so that the port budgets
+  counted from another reference register, and left the path from
+  `hit_data[96]` to `hit_ready` 0.7 ps short at the sign-off.
+- The hold ECO (`make array-eco`) still reads the constraints before the
+  extracted wires, so its port budgets count from a reference register
+  picked without them.
 - The clock tree now has four regional roots below the die centre, and
   global routing and the ECO balance the trunk's two halves by whole
   buffers (run record "Top with regional clock roots"). Global routing's
