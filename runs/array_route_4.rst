@@ -81,12 +81,20 @@ Results
      - -14.0 ps
      - -33.9 ps
      - -19.7 ps
-   * - Final, extracted, func SS
+   * - Final before the setup ECO, extracted, func SS
      - -7.9 ps
      - -27.7 ps
      - +19.6 ps
-   * - Final, extracted, func FF
+   * - Final before the setup ECO, extracted, func FF
      - +145.0 ps
+     - 0
+     - +8.9 ps
+   * - Final, extracted, func SS
+     - +4.2 ps
+     - 0
+     - +19.6 ps
+   * - Final, extracted, func FF
+     - +152.2 ps
      - 0
      - +8.9 ps
    * - Final, extracted, shift SS and FF
@@ -123,6 +131,15 @@ port budget, with the register clocked within 1 ps of the reference
 register; in ``array-route-3`` the same kind of path took 468 ps and
 started 67 ps late.
 
+The setup ECO (``make array-eco-setup``, flow of 40a34be) read -7.9 ps at
+SS on the hold ECO's extracted wires, as the sign-off had, let timing
+repair change cells, kept the 65 changes within a cell's footprint (all
+to the SL flavour; two changes of size were dropped) and made them on the
+routed database: +4.2 ps, with no wire touched. Its earlier versions are
+described in the record "Top sign-off, fourth run".
+
 The project's measurements on the final netlists: the top holds 31,805
-cells (33,609 in ``array-route-3``), 0.9% SLVT (``make slvt-final``).
-The sign-off of this layout is run record "Top sign-off, third run".
+cells (33,609 in ``array-route-3``), 1.1% SLVT (0.9% before the setup ECO;
+``make slvt-final``). The sign-off of the layout before the setup ECO is
+run record "Top sign-off, third run", and of the final layout "Top
+sign-off, fourth run".

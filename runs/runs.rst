@@ -180,11 +180,11 @@ table.
      - 3
      - 87,317 with SRAMs
    * - array-route-4
-     - 0808578
+     - 0808578, setup ECO of 40a34be
      - ``fea_array``
      - GDS, sign-off
-     - -7.9
-     - -27.7
+     - +4.2
+     - 0
      - +8.9
      - 0
      - 0
@@ -212,3 +212,4 @@ Records
    array_signoff_2
    array_route_4
    array_signoff_3
+   array_signoff_4

@@ -13,8 +13,8 @@ fea_array,exceptions,18
 fea_array,hold_slack_ns,0.008904
 fea_array,max_delays_ns,0.9375
 fea_array,period_ns,0.9375
-fea_array,power_mw,226.489
-fea_array,setup_slack_ns,-0.007908
+fea_array,power_mw,226.502
+fea_array,setup_slack_ns,0.00416
 fea_array,synth_cells,24225
 fea_array,timed_endpoints,29264
 fea_array,wire_length_um,556464

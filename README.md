@@ -10,11 +10,12 @@ and a configuration ring on its own clock.
 
 ![Routed top, run array-route-4: the spine with four program SRAM pairs, two feature SRAM pairs and the top cells, tiles above and below, under the M8 strap mesh; the feature pins run along the whole east edge](runs/images/fea_array_final.png)
 
-The design is **not signed off**. Both levels have been built to GDS from
-the frozen RTL. The tile passes every check of the sign-off command. The
-top's third sign-off run (array-signoff-3, on the layout of array-route-4)
-fails only its slack check, by 7.9 ps at the output ports; its open items
-are listed below.
+Both levels pass every check of the sign-off command (SIGNOFF PASS): the
+tile in its run on tile-route-2, the top in array-signoff-4 on the final
+layout of array-route-4 (run record "Top sign-off, fourth run"). Both were
+built to GDS from the frozen RTL. `make signoff` has not yet been run from
+a clean checkout end to end, and the open items and known weaknesses are
+listed below.
 
 ## RTL freeze
 
@@ -31,19 +32,19 @@ from a report, a review or a failing test, written in its commit.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF | +43.0 ps setup, +7.3 ps hold, routed and extracted; sign-off slack passes (30 of 30) | tile-route-2, `signoff run signoff/fea_tile.toml` | 32d51f7 |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF | -7.9 ps setup at output ports (9 of 584) and -0.7 ps inside (1 endpoint) at SS; hold passes (open) | array-route-4, `signoff run signoff/fea_array.toml` | 0808578 |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF | +4.2 ps setup and +19.6 ps hold at SS, +8.9 ps hold at FF, routed and extracted; sign-off slack passes (36 of 36) | array-route-4 with its setup ECO, array-signoff-4 | 40a34be |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
 | Query switch (exception) | start beat at state by edge M + 11 | 21 | `make latency` | 744d0d8 |
-| SLVT share | at most 35% of cells | 11.7% tile (final netlist), 0.9% top (final netlist) | tile-route-2, array-route-4, `make slvt-final` | 0808578 |
+| SLVT share | at most 35% of cells | 11.7% tile (final netlist), 1.1% top (final netlist) | tile-route-2, array-route-4, `make slvt-final` | 40a34be |
 | Tile shape | square within 1.2:1, 56% start | 102.600 x 85.860 um (1.195:1), 56% start | tile-place-2 | dec4f14 |
 | Die outline | 2:1 | 477.36 x 238.68 um | floorplan in `make ci` | dec4f14 |
 | Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
-| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.32% (VSS); top 1.62% (VDD) and 1.41% (VSS) at 226.5 mW | sign-off ir on array-route-4 (array-signoff-3), `make ir-maps` on array-signoff-3 | 0808578 |
-| Idle power | at most 15% of full load | 14.44% (26.2 mW idle against 181.3 mW sustained, cell power with the SRAMs aside), an estimate with RTL activity on the final netlists | `make idle-power` on array-route-3 and tile-route-2 | 2133948 |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.32% (VSS); top 1.62% (VDD) and 1.41% (VSS) at 226.5 mW | sign-off ir in array-signoff-3 and array-signoff-4, `make ir-maps` on array-signoff-3 | 40a34be |
+| Idle power | at most 15% of full load | 12.60% (22.2 mW idle against 176.2 mW sustained, cell power with the SRAMs aside), an estimate with RTL activity on the final netlists | `make idle-power` on array-route-4 and tile-route-2 | 40a34be |
 
 The tile draws 15.3 mW at TT over the virus run's sustained window, by the
 sign-off's power check on the extracted final netlist.
@@ -64,15 +65,12 @@ exact bound.
 
 ## Open items and known weaknesses
 
-- The top is not signed off. Its third sign-off run (array-signoff-3, run
-  record "Top sign-off, third run") on the layout of array-route-4 passes
-  every check but slack: output setup misses by 7.9 ps at SS at 9 of the
-  584 output ports (`feat_data`, from the `lane_select` copies through the
-  lane multiplexer), and one path from `hit_data[96]` to `hit_ready` by
-  0.7 ps. Routing, DRC (231 of 1,152 windows) and LVS pass; the port
-  registers lie within 28.3 ps of the mean clock arrival (limit 46.9 ps);
-  no pin is over a slew or capacitance limit; the static IR drop is 1.62%
-  on VDD and 1.41% on VSS at 226.5 mW (limit 2.0%).
+- The top passes sign-off (array-signoff-4, run record "Top sign-off,
+  fourth run"): routing, DRC (231 of 1,152 windows), LVS, slack, clocks,
+  electrical and IR among them. The port registers lie within 28.3 ps of
+  the mean clock arrival at SS (limit 46.9 ps), and the static IR drop is
+  1.62% on VDD and 1.41% on VSS at 226.5 mW (limit 2.0%). The margins are
+  small: setup +4.2 ps at SS after the setup ECO, hold +8.9 ps at FF.
 - Setup ECO: a stage after the hold ECO (`make array-eco-setup`) lets
   timing repair change cells on the failing paths of the routed layout, at
   SS with its extracted wires, keeps only the changes within a cell's
@@ -104,12 +102,16 @@ exact bound.
   failed: setup -131.7 ps at SS and hold -53.3 ps at FF in functional mode,
   and across the tile boundaries the worst hold slack was 0.0 ps at FF and
   the register paths were skewed by up to 132.0 ps against the script's
-  30 ps bound. Its run on array-route-4 had not finished when this was
-  written.
-- Idle power was 14.44% of full load on the final netlists of
-  array-route-3, close to the 15% limit; it has not been measured on
-  array-route-4. The top's clock network, with its leaf delay buffers, was
-  69% of the idle cell power.
+  30 ps bound. On array-route-4 before its setup ECO it failed again:
+  setup -6.7 ps at SS, hold +4.6 ps at FF, worst hold across a tile
+  boundary +8.6 ps at FF, and boundary skew up to 89.9 ps. Its shift-mode
+  sessions also listed the timer's warning on each of the 408 clock gates
+  whose test enable the script releases as an unconstrained item; the
+  script now passes over those warnings on those pins alone. Its run on
+  the final layout had not finished when this was written.
+- Idle power is 12.60% of full load on the final netlists of array-route-4
+  (14.44% on array-route-3), under the 15% limit. The clock network, with
+  the top's leaf delay buffers, is 64% of the idle cell power.
 - The static IR maps in runs/images are the tile's from its sign-off run
   and the top's from array-signoff-3 (`fea_array_ir_*_signoff_3.png`, run
   record "Top sign-off, third run"), with the earlier maps of run
