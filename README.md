@@ -119,6 +119,10 @@ exact bound.
 - `make signoff` has not been run from a clean checkout end to end; its
   steps were run one by one on the build folders of tile-route-2 and
   array-route-4.
+- The scan shift simulation (`make scan-shift-array`) passed through all
+  22 chains of the final netlists of array-route-3. On those of
+  array-route-4 its Verilator build stopped within seconds with exit
+  status 2 and no error in its log; it was not repeated.
 - Surviving bench mutants. At the top, the enable of tile 7's clock gate
   stuck at 1 changes only power and cannot be seen at the ports, and a
   program request taken again while the port is busy repeats an identical
