@@ -107,8 +107,11 @@ exact bound.
   boundary +8.6 ps at FF, and boundary skew up to 89.9 ps. Its shift-mode
   sessions also listed the timer's warning on each of the 408 clock gates
   whose test enable the script releases as an unconstrained item; the
-  script now passes over those warnings on those pins alone. Its run on
-  the final layout had not finished when this was written.
+  script now passes over those warnings on those pins alone. On the final
+  layout it fails with setup -0.1 ps at SS (flat, against +4.2 ps for the
+  top with the tiles' views), hold +4.6 ps at FF, worst hold across a tile
+  boundary +8.6 ps at FF and boundary skew up to 89.9 ps; it listed none
+  of those warnings.
 - Idle power is 12.60% of full load on the final netlists of array-route-4
   (14.44% on array-route-3), under the 15% limit. The clock network, with
   the top's leaf delay buffers, is 64% of the idle cell power.
