@@ -25,9 +25,19 @@ TILE_PLACE_DENSITY := 0.68
 TILE_SETUP_MARGIN_PS := 0
 
 # clock tree and routing
-# Hold inside the tile reads a few picoseconds worse in flat timing of the array than alone, so
-# hold is repaired with a margin.
-TILE_HOLD_MARGIN_PS := 10
+# Gates are split until each drives at most 16 registers within 25 um (half perimeter), so that a
+# gate's delay matches a leaf buffer's. Leaves of up to 30 registers within 20 um suit the
+# register density of about 0.6 per um2.
+TILE_GATE_SPAN_UM := 25
+TILE_GATE_MIN_FLOPS := 2
+TILE_GATE_MAX_FLOPS := 16
+TILE_GATE_CELL := ICGx4_ASAP7_75t_R
+TILE_CLUSTER_SIZE := 30
+TILE_CLUSTER_DIAMETER_UM := 20
+# Hold inside the tile reads a few picoseconds worse in flat timing of the array than alone, and
+# extraction took 3 ps more in tile-route-2, so hold is repaired with a margin of 15 ps for 10 ps
+# at sign-off.
+TILE_HOLD_MARGIN_PS := 15
 
 # Short nets crowd M2 and M3 while M4 to M6 stay nearly empty, and detailed routing then spends
 # its passes on M2 line-end rules. Global routing keeps more of the lower layers free.
@@ -45,6 +55,7 @@ PLACE_SETTINGS := $(SESSION_SETTINGS) DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAY
 export TILE_RTL
 export TILE_UTILIZATION TILE_ASPECT TILE_MARGIN_UM TILE_PLACE_DENSITY TILE_SETUP_MARGIN_PS
 export TILE_HOLD_MARGIN_PS TILE_LAYER_ADJUSTMENT
+export TILE_GATE_SPAN_UM TILE_GATE_MIN_FLOPS TILE_GATE_MAX_FLOPS TILE_GATE_CELL TILE_CLUSTER_SIZE TILE_CLUSTER_DIAMETER_UM
 
 tile_env := BUILD_DIR=$(TILE_BUILD) SDC=$(TILE_SDC) ABC_DELAY_PS=$(TILE_ABC_DELAY_PS) \
   SCAN_CHAINS='$(TILE_SCAN_CHAINS)' SCAN_MAX_LENGTH=$(TILE_SCAN_MAX_LENGTH)
@@ -83,9 +94,11 @@ $(TILE_BUILD)/place/fea_tile.odb: $(TILE_BUILD)/place/inputs.sha
 	$(call openroad,$(TILE_BUILD)/place/place.log,flow/fea_tile/place.tcl,$(tile_env))
 
 # clock tree, with setup and hold repair at both corners
-CTS_SETTINGS := $(PLACE_SETTINGS) LIBS_FF CLOCK_ROOT_BUFFER CLOCK_BUFFERS TILE_HOLD_MARGIN_PS
+CTS_SETTINGS := $(PLACE_SETTINGS) LIBS_FF CLOCK_ROOT_BUFFER CLOCK_BUFFERS TILE_HOLD_MARGIN_PS \
+  TILE_GATE_SPAN_UM TILE_GATE_MIN_FLOPS TILE_GATE_MAX_FLOPS TILE_GATE_CELL TILE_CLUSTER_SIZE TILE_CLUSTER_DIAMETER_UM
 $(eval $(call content_stamp,$(TILE_BUILD)/cts/inputs.sha,\
-  $(TILE_BUILD)/place/fea_tile.odb flow/fea_tile/cts.tcl $(TILE_SDC) $(TILE_COMMON),$(CTS_SETTINGS)))
+  $(TILE_BUILD)/place/fea_tile.odb flow/fea_tile/cts.tcl flow/common/gate_split.tcl $(TILE_SDC) $(TILE_COMMON),\
+  $(CTS_SETTINGS)))
 $(TILE_BUILD)/cts/fea_tile.odb: $(TILE_BUILD)/cts/inputs.sha
 	$(call openroad,$(TILE_BUILD)/cts/cts.log,flow/fea_tile/cts.tcl,$(tile_env))
 
@@ -136,20 +149,6 @@ $(TILE_BUILD)/views/fea_tile_%.lib: $(TILE_BUILD)/views/inputs.sha
 $(TILE_BUILD)/views/fea_tile.lef: $(TILE_BUILD)/views/fea_tile_ss.lib
 
 TILE_VIEWS := $(TILE_BUILD)/views/fea_tile.lef $(foreach c,ss tt ff,$(TILE_BUILD)/views/fea_tile_$(c).lib)
-
-# hand-off: netlist, one SPEF a corner (the kit's one extraction model), and the constraints
-TILE_HANDOFF := $(TILE_BUILD)/handoff
-TILE_HANDOFF_FILES := $(TILE_HANDOFF)/fea_tile.v $(foreach c,ss tt ff,$(TILE_HANDOFF)/fea_tile_$(c).spef) \
-  $(TILE_HANDOFF)/fea_tile.func.sdc $(TILE_HANDOFF)/fea_tile.shift.sdc
-$(TILE_HANDOFF)/fea_tile.v: $(TILE_BUILD)/final/fea_tile.v
-	@mkdir -p $(@D)
-	cp $< $@
-$(TILE_HANDOFF)/fea_tile_%.spef: $(TILE_BUILD)/final/fea_tile.spef
-	@mkdir -p $(@D)
-	cp $< $@
-$(TILE_HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 # reports of the routed tile, one session for each mode and corner
 TILE_REPORT_RUNS := func_ss func_ff shift_ss shift_ff

@@ -20,6 +20,7 @@ NETWORK = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay \((idea
 PATH_SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)$")
 EDGE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)$")
 PIN = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)")
+CRPR = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock reconvergence pessimism$")
 EXTERNAL = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+([v^]\s+)?(input|output) external delay$")
 
 
@@ -70,6 +71,9 @@ def parse_paths(lines, label):
                     key = (side, phase)
                     if match.group(3).startswith(instance + "/") and key not in current["clock_pins"]:
                         current["clock_pins"][key] = float(match.group(2)) - current["edges"][-1]
+            match = CRPR.match(line)
+            if match:
+                current["crpr"] = float(match.group(1))
             match = PATH_SLACK.match(line)
             if match:
                 current["slack"] = float(match.group(1))
@@ -86,6 +90,13 @@ def parse_paths(lines, label):
             path["skew"] = path["clock_pins"][("end", 2)] - path["clock_pins"][("start", 1)]
         else:
             raise ValueError(f"{label}: no launch and capture clock in the path from {path['start']}")
+        # The common part of the launch and capture clock paths cannot be early and late at once. The
+        # report gives its credit as a signed step of the required time, which moves with the capture
+        # clock, so the step counts in the skew.
+        if path["skew"] is not None:
+            if "crpr" not in path:
+                raise ValueError(f"{label}: no reconvergence line in the path from {path['start']}")
+            path["skew"] += path["crpr"]
     return paths
 
 

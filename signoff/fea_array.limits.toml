@@ -69,3 +69,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_doc_interval_cycles"
 max = 12.0
+
+# outline fixed at RTL freeze from 56% starting utilization of the tile: 477.36 x 238.68 um = 113,936.3 um2
+[[goal]]
+figure = "die_area_um2"
+max = 113940

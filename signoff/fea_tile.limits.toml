@@ -27,3 +27,8 @@ workload = "test=virus"
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze from 56% starting utilization of the tile: 102.600 x 85.860 um = 8,809.2 um2
+[[goal]]
+figure = "die_area_um2"
+max = 8810

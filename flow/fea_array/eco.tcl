@@ -4,9 +4,6 @@ set out $build/eco
 file mkdir $out
 read_db $build/route/fea_array.odb
 source flow/fea_array/corners.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
 set top_layer $::env(ARRAY_MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $::env(MIN_CLOCK_LAYER)-$top_layer
 foreach pattern $::env(DONT_USE) {
@@ -28,6 +25,11 @@ foreach inst [$block getInsts] {
 foreach corner {ss ff} {
   read_spef -corner $corner $build/route/fea_array.spef
 }
+# The constraints come after the wires, so that the port budgets count from the register that
+# at_mean_arrival picks on the extracted clock tree, as at the sign-off.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set timing $out/timing.rpt
 tee -file $timing {report_worst_slack -max -digits 1}

@@ -93,8 +93,8 @@ set height_minimum [expr {2 * $tile_height + $spine_minimum}]
 
 # The outline is 2:1 and whole rows high, so W = 2H with H the larger of half the row and the tile
 # rows plus spine. The tiles then leave a margin e = (W - 4w - 3c) / 2 at each end of the die and
-# the spine is S = H - 2h. The placed tile of 107.46 x 89.91 um sets the height, which gives a die
-# of 493.56 x 246.78 um, e = 24.4 um and S = 67.0 um, and leaves the row 107 um to spare.
+# the spine is S = H - 2h. The frozen tile of 102.600 x 85.860 um sets the height, which gives a
+# die of 477.36 x 238.68 um, e = 26.0 um and S = 67.0 um, and leaves the row 90.6 um to spare.
 set die_height [snap_up [expr {max($row_length / 2.0, $height_minimum)}] $row_height]
 set die_width [expr {2 * $die_height}]
 set margin [expr {($die_width - 4 * $tile_width - 3 * $channel) / 2}]

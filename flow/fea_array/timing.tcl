@@ -30,25 +30,16 @@ tee -file $timing -append {report_checks -path_delay max -group_path_count 5 -fi
 tee -file $timing -append {report_checks -path_delay min -group_path_count 5 -digits 1}
 
 # port budgets, the worst path of every port group
-# On the routed top with its extracted wires, report_checks -format end stopped with a parse
-# error (stoi), and ran without the wires. The report then says so and the session goes on, since
-# timing.rpt above holds the slack of every path group.
+# tee runs its command without substitution, so the ports are found first and passed as a list.
 set ports $out/ports.rpt
-if {[catch {
-  tee -file $ports {report_checks -path_delay max -from [all_inputs] -group_path_count 1 -format end -digits 1}
-  foreach group {hit_data* hit_valid feat_ready ring_in* scan_in*} {
-    tee -file $ports -append {report_checks -path_delay max -from [get_ports $group] -format end -digits 1}
-    tee -file $ports -append {report_checks -path_delay min -from [get_ports $group] -format end -digits 1}
-  }
-  foreach group {hit_ready feat_valid feat_last feat_data* feat_query* feat_tag* ring_out* scan_out*} {
-    tee -file $ports -append {report_checks -path_delay max -to [get_ports $group] -format end -digits 1}
-    tee -file $ports -append {report_checks -path_delay min -to [get_ports $group] -format end -digits 1}
-  }
-} message]} {
-  set file [open $ports a]
-  puts $file "port report stopped: $message"
-  close $file
-  puts "port report stopped: $message"
+close [open $ports w]
+foreach group {hit_data* hit_valid feat_ready ring_in* scan_in*} {
+  tee -file $ports -append [list report_checks -path_delay max -from [get_ports $group] -format end -digits 1]
+  tee -file $ports -append [list report_checks -path_delay min -from [get_ports $group] -format end -digits 1]
+}
+foreach group {hit_ready feat_valid feat_last feat_data* feat_query* feat_tag* ring_out* scan_out*} {
+  tee -file $ports -append [list report_checks -path_delay max -to [get_ports $group] -format end -digits 1]
+  tee -file $ports -append [list report_checks -path_delay min -to [get_ports $group] -format end -digits 1]
 }
 
 # clocks

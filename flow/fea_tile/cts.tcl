@@ -10,11 +10,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
 
+# clock gates with their registers
+# The builder hung a subtree of two or three buffers under every gate and then delayed the free
+# registers to match, which put the flops 200 to 250 ps behind the clk pin. Small gates beside
+# their registers drive them directly and stand in the tree where a leaf buffer would.
+source flow/common/gate_split.tcl
+split_clock_gates $::env(TILE_GATE_SPAN_UM) $::env(TILE_GATE_MIN_FLOPS) $::env(TILE_GATE_MAX_FLOPS)
+size_clock_gates [list $::env(TILE_GATE_MAX_FLOPS) $::env(TILE_GATE_CELL)]
+global_connect
+detailed_placement
+
 # clock tree
-# With two corners loaded the builder finds no master for its dummy loads (CTS-0118), so it runs
-# without them.
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# Only clk gets a tree, with the gates among its sinks. With two corners loaded the builder finds no
+# master for its dummy loads (CTS-0118), so it runs without them.
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -clk_nets clk \
+  -sink_clustering_enable -sink_clustering_size $::env(TILE_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TILE_CLUSTER_DIAMETER_UM) -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

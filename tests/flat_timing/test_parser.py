@@ -19,10 +19,21 @@ def main():
         ("port path slack", setup[1]["slack"], 789.5),
     ]
     failed = 0
+    credit = flat_timing.judge((CASES / "flat_timing_crpr.log").read_text(), "crpr", 2)
+    checks += [
+        ("skew with reconvergence credit, setup", credit["paths"]["max"][0]["skew"], -6.0),
+        ("skew with reconvergence credit, hold", credit["paths"]["min"][0]["skew"], -13.0),
+    ]
     for name, value, expected in checks:
         if value != expected:
             print(f"FAIL {name}: {value}, expected {expected}")
             failed += 1
+    try:
+        flat_timing.judge((CASES / "flat_timing_no_crpr.log").read_text(), "no_crpr", 2)
+        print("FAIL report without a reconvergence line: parsed without an error")
+        failed += 1
+    except ValueError as error:
+        print(f"report without a reconvergence line refused: {error}")
     try:
         flat_timing.judge((CASES / "flat_timing_truncated.log").read_text(), "truncated", 2)
         print("FAIL truncated report: parsed without an error")
