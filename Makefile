@@ -6,6 +6,7 @@ include flow/common/platform.mk
 include flow/common/stages.mk
 include flow/fea_tile.mk
 -include flow/fea_array.mk
+include flow/handoff.mk
 include tests/tests.mk
 include tests/scan/scan.mk
 include scripts/analysis.mk
@@ -56,18 +57,19 @@ clean-tile:
 	rm -rf $(TILE_BUILD)
 
 # sign-off of both levels from a clean checkout
-# Both levels are built to GDS, the tile first, since the top reads its routed views and GDS.
-# Then the sign-off command runs on each level, every mode and every check, and the project's
+# Both levels are built to GDS, the tile first, since the top reads its routed views and GDS, and
+# the hand-off views of both are written. Then the sign-off command runs on each level, every mode and every check, and the project's
 # own measurements run on the same databases. Every step runs even when an earlier one fails, and
 # the target fails at the end if any did; build/signoff/summary.rpt lists each step's outcome.
 SIGNOFF_STEPS := signoff-tile signoff-array slvt-final idle-power flat-timing ir-maps scan-shift-tile \
-  scan-shift-array latency xcheck array-check
+  scan-shift-array latency xcheck array-check handoff-check
 # the scan shift runs take the final netlists, with their hold buffers, and the stitched chains
 SIGNOFF_FINAL_NETLISTS := SCAN_TILE_NETLIST=$(TILE_BUILD)/final/fea_tile.v SCAN_ARRAY_NETLIST=$(ARRAY_BUILD)/final/fea_array.v
 .PHONY: signoff signoff-build signoff-tile signoff-array
 signoff-build:
 	$(MAKE) tile
 	$(MAKE) array-gds array-final-report
+	$(MAKE) handoff
 
 signoff-tile:
 	signoff run signoff/fea_tile.toml -j $(THREADS)

@@ -30,7 +30,13 @@ ARRAY_MAX_SUPPLY_LAYER := M9
 
 # clock tree and repair
 ARRAY_TILE_GATE_CELL := ICGx4_ASAP7_75t_R
-ARRAY_HOLD_MARGIN_PS := 10
+# The specification asks for 10 ps of setup and hold slack at sign-off. The ECOs of array-route-4
+# aimed at 10 ps of hold and 5 ps of setup on the extracted wires, and the sign-off read 8.9 and
+# 4.2 ps, so repair and both ECOs aim at 15 ps.
+ARRAY_HOLD_MARGIN_PS := 15
+ARRAY_SETUP_MARGIN_PS := 15
+# more hold margin on paths across a tile edge, which the tile's view reads optimistically
+ARRAY_TILE_HOLD_MARGIN_PS := 10
 # SRAM data inputs met hold by exactly the margin at global routing and missed it by 25 ps on the
 # extracted layout, so their paths are repaired with this much more.
 ARRAY_SRAM_HOLD_MARGIN_PS := 40
@@ -52,7 +58,7 @@ ARRAY_ROUTE_END_ITER := 19
 # The ECO's router starts from the routed layout, so it has fewer passes.
 ARRAY_ECO_END_ITER := 4
 # the setup ECO aims this far above zero on the extracted wires
-ARRAY_SETUP_ECO_MARGIN_PS := 5
+ARRAY_SETUP_ECO_MARGIN_PS := 15
 # drives a long wire in place of a gate that is over its capacitance limit on the routed layout
 ARRAY_ECO_DRIVE_BUFFER := BUFx6f_ASAP7_75t_R
 ARRAY_GATE_SPAN_UM := 60
@@ -82,11 +88,13 @@ ARRAY_PLACE_SETTINGS := $(ARRAY_SESSION_SETTINGS) DONT_USE MIN_ROUTING_LAYER ARR
 ARRAY_CORNER_SETTINGS := $(ARRAY_SESSION_SETTINGS) LIBS_FF ARRAY_TILE_LIB_FF
 ARRAY_ROUTE_SETTINGS := $(ARRAY_CORNER_SETTINGS) DONT_USE MIN_ROUTING_LAYER ARRAY_MAX_ROUTING_LAYER \
   MIN_CLOCK_LAYER ARRAY_HOLD_MARGIN_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS ARRAY_LAYER_ADJUSTMENT \
-  ARRAY_SRAM_HOLD_MARGIN_PS ARRAY_SLEW_MARGIN_PCT CLOCK_ROOT_BUFFER
+  ARRAY_SRAM_HOLD_MARGIN_PS ARRAY_SLEW_MARGIN_PCT CLOCK_ROOT_BUFFER ARRAY_SETUP_MARGIN_PS ARRAY_TILE_HOLD_MARGIN_PS
 ARRAY_CTS_SETTINGS := $(ARRAY_CORNER_SETTINGS) DONT_USE MIN_ROUTING_LAYER ARRAY_MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
   CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_GATE_CELL ARRAY_TILE_GATE_CELL ARRAY_HALO_UM \
-  ARRAY_HOLD_MARGIN_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_PORT_SKEW_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS
+  ARRAY_HOLD_MARGIN_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_PORT_SKEW_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS \
+  ARRAY_SETUP_MARGIN_PS
 export ARRAY_RTL ARRAY_TILE_LEF ARRAY_TILE_LIB_SS ARRAY_TILE_LIB_FF ARRAY_SRAM_LEFS ARRAY_SRAM_LIBS ARRAY_BLACKBOXES
+export ARRAY_SETUP_MARGIN_PS ARRAY_TILE_HOLD_MARGIN_PS
 export ARRAY_CHANNEL_UM ARRAY_PIN_CHANNEL_UM ARRAY_SHARED_PIN_CHANNEL_UM ARRAY_HALO_UM ARRAY_PIN_STRAP_CLEARANCE_UM
 export ARRAY_SETUP_ECO_MARGIN_PS ARRAY_SLEW_MARGIN_PCT ARRAY_ROUTE_END_ITER ARRAY_ECO_END_ITER ARRAY_ECO_DRIVE_BUFFER ARRAY_LAYER_ADJUSTMENT ARRAY_SRAM_HOLD_MARGIN_PS ARRAY_TILE_GATE_CELL ARRAY_HOLD_MARGIN_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_PORT_SKEW_PS ARRAY_MAX_ROUTING_LAYER ARRAY_MAX_SUPPLY_LAYER ARRAY_BUMP_PITCH_UM ARRAY_BUMP_SIZE_UM ARRAY_PLACE_DENSITY
 
@@ -142,7 +150,7 @@ $(ARRAY_BUILD)/cts/fea_array.odb: $(ARRAY_BUILD)/cts/inputs.sha
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/global_route/inputs.sha,\
   $(ARRAY_BUILD)/cts/fea_array.odb flow/fea_array/global_route.tcl flow/fea_array/corners.tcl $(ARRAY_SDC) \
-  flow/common/hold_mend.tcl \
+  flow/common/hold_mend.tcl flow/fea_array/clock_halves.tcl flow/fea_array/tile_edges.tcl \
   $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS)))
 $(ARRAY_BUILD)/global_route/fea_array.odb: $(ARRAY_BUILD)/global_route/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/global_route/global_route.log,flow/fea_array/global_route.tcl,$(array_env))
@@ -159,7 +167,7 @@ $(ARRAY_BUILD)/route/fea_array.spef: $(ARRAY_BUILD)/route/fea_array.odb flow/fea
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/eco/inputs.sha,\
   $(ARRAY_BUILD)/route/fea_array.odb $(ARRAY_BUILD)/route/fea_array.spef flow/fea_array/eco.tcl \
-  flow/fea_array/corners.tcl $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER \
+  flow/fea_array/corners.tcl flow/fea_array/clock_halves.tcl flow/fea_array/tile_edges.tcl $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER \
   ARRAY_ECO_DRIVE_BUFFER))
 $(ARRAY_BUILD)/eco/fea_array.odb: $(ARRAY_BUILD)/eco/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/eco/eco.log,flow/fea_array/eco.tcl,$(array_env))

@@ -14,7 +14,7 @@ set ::tile_views 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# register clock pins on clk, at the late edge without derate
+# register clock pins on clk alone, at the late edge without derate
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set block [ord::get_db_block]
@@ -28,10 +28,11 @@ foreach inst [$block getInsts] {
   if {$pin eq ""} {
     error "[$inst getName]: no CLK pin"
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
     continue
   }
+  set arrival [get_property $pin arrival_max_rise]
   lappend times $arrival
 }
 set count [llength $times]

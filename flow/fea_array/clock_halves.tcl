@@ -1,7 +1,6 @@
 # Mean clock arrivals at SS on the west and east halves of the die, read by the stages that balance
-# the two halves of the clock trunks: clk_tree_west and clk_tree_east for the registers,
-# clk_gate_west and clk_gate_east for the tile gates. Sourced once the timing corners and the
-# parasitics are set up.
+# the two halves of the clock trunk below clk_tree_west and clk_tree_east. Sourced once the timing
+# corners and the parasitics are set up.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -243,7 +243,7 @@ detailed_placement
 # macro clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
 # registers, so their clock pins wait until the register tree is built. The tile gates wait too,
-# because they get an early trunk of their own below.
+# and later hang on the trunk's half buffers.
 set clock_net [[$block findBTerm clk] getNet]
 set waiting_srams {}
 foreach iterm [$clock_net getITerms] {
@@ -377,37 +377,31 @@ dict for {name parts} $gates {
   [lindex $parts 0] swapMaster $gate_master
 }
 
-# The gates tap clk ahead of the register tree, on a trunk of their own along the spine centre line:
-# a root beside the port, a repeater, a buffer at the middle of the tile row and one branch buffer
-# for each half of the row, which drives the four gates of its two columns. The equal branches keep
-# the eight tile clocks together.
-set gate_pins {}
+# The gates share the register trunk down to the regional roots, so that a tile's flops and its
+# boundary registers have a long common clock path and the derate on it cancels. On a trunk of its
+# own from the port, a tile's flops and its boundary registers parted at the port, and flat timing
+# counted the derate on all of about 600 ps on each side. A tile column lies in one region, and the
+# region's root drives the column's two gates.
+set region_tiles [dict create]
+set region_gate_pins [dict create]
+set region_gate_place [dict create]
 foreach iterm $waiting_gates {
   lassign [$iterm getAvgXY] found x y
-  lappend gate_pins [list $x $iterm]
-}
-set gate_pins [lsort -real -index 0 $gate_pins]
-set west_half [lrange $gate_pins 0 3]
-set east_half [lrange $gate_pins 4 7]
-proc middle {pins} {
-  set xs {}
-  foreach pin $pins {
-    lappend xs [lindex $pin 0]
-  }
-  return [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-}
-
-set row_middle [middle $gate_pins]
-set net [clock_buffer clk_gate_root [expr {3 * $dbu}] $spine_centre $clock_net]
-set net [clock_buffer clk_gate_repeater [expr {$row_middle / 2}] $spine_centre $net]
-set net [clock_buffer clk_gate_middle $row_middle $spine_centre $net]
-foreach half [list $west_half $east_half] side {west east} {
-  set branch [clock_buffer clk_gate_$side [middle $half] $spine_centre $net]
-  foreach pin $half {
-    [lindex $pin 1] connect $branch
+  set region [expr {min($region_count - 1, int(double($x - [$die xMin]) * $region_count / [$die dx]))}]
+  $iterm connect [$block findNet [lindex $region_nets $region]]
+  dict lappend region_gate_pins $region [[$iterm getInst] getName]/CLK
+  dict set region_gate_place $region [list $x $y]
+  foreach tile $tiles {
+    if {[[$tile findITerm clk] getNet] eq [[[$iterm getInst] findITerm GCLK] getNet]} {
+      dict lappend region_tiles $region [$tile getName]
+    }
   }
 }
-detailed_placement
+for {set region 0} {$region < $region_count} {incr region} {
+  if {![dict exists $region_tiles $region] || [llength [dict get $region_tiles $region]] != 2} {
+    error "expected the two tiles of one column in clock region $region"
+  }
+}
 
 # clock arrivals
 # A tile's flops lie the tile's own insertion delay, the mean of the clock tree path arcs of its
@@ -452,12 +446,15 @@ proc arrival {pins} {
   return $means
 }
 
-proc boundary_skews {} {
+proc boundary_skews {{names {}}} {
   global tiles boundary tile_latency
   sta::worst_slack_cmd max
   set skews {}
   foreach tile $tiles {
     set name [$tile getName]
+    if {[llength $names] && $name ni $names} {
+      continue
+    }
     set pins {}
     foreach register [dict get $boundary $name] {
       lappend pins [$register getName]/[[[clock_pin_of $register] getMTerm] getName]
@@ -626,43 +623,64 @@ set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc:
 puts [format "%d branch and leaf delay buffers, leaf means now %.1f ps apart at SS" $branch_stages $spread]
 
 # boundary balance
-# The boundary registers of each tile should be clocked with the tile's flops. Whichever side is
-# early gets whole buffers at its root, the register tree or the tile gate trunk, until the mean
-# boundary skew over tiles and corners lies within half a buffer of zero.
+# The boundary registers of each tile should be clocked with the tile's flops. While the boundary
+# registers of any region come early, every region's register tree gets one more buffer just below
+# its root, so that the regions stay together. Then the gates of each region whose registers come
+# late get whole buffers ahead of them, until the mean boundary skew of the column's two tiles over
+# both corners lies within half a buffer of zero.
 estimate_parasitics -placement
 set skews [boundary_skews]
 puts "boundary skew before balance (registers after the tile's flops):"
 report_skews $skews
-set tree_root {}
-foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clk_gate_root"} {
-    lappend tree_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+set delay_cell $::env(CLOCK_ROOT_BUFFER)
+proc region_skews {} {
+  global region_count region_tiles
+  set means {}
+  for {set region 0} {$region < $region_count} {incr region} {
+    lappend means [mean_skew [boundary_skews [dict get $region_tiles $region]]]
+  }
+  return $means
+}
+set tree_pins [dict create]
+for {set region 0} {$region < $region_count} {incr region} {
+  set gate_pins [dict get $region_gate_pins $region]
+  foreach iterm [[$block findNet [lindex $region_nets $region]] getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni $gate_pins} {
+      dict lappend tree_pins $region $pin
+    }
   }
 }
-if {![llength $tree_root]} {
-  error "no register tree on clk"
-}
-set delay_cell $::env(CLOCK_ROOT_BUFFER)
-set stages 0
-while {[mean_skew $skews] < 0 && $stages < 12} {
-  incr stages
-  insert_buffer -load_pins $tree_root -buffer_cell $delay_cell \
-    -location [list [expr {4 + 2 * $stages}] [um $spine_centre]] -buffer_name clk_tree_delay_$stages \
-    -net_name clk_tree_delay_$stages
+set tree_delays 0
+while {[tcl::mathfunc::min {*}[region_skews]] < -0.5 * $step_estimate && $tree_delays < 12} {
+  incr tree_delays
+  for {set region 0} {$region < $region_count} {incr region} {
+    lassign [[[$block findInst clk_tree_region_$region] findITerm Y] getAvgXY] found x y
+    set name clk_tree_delay_${region}_$tree_delays
+    insert_buffer -load_pins [dict get $tree_pins $region] -buffer_cell $delay_cell \
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+  }
   estimate_parasitics -placement
-  set skews [boundary_skews]
 }
-set trunk_stages 0
-while {[mean_skew $skews] > 0.5 * $step_estimate && $trunk_stages < 12} {
-  incr trunk_stages
-  lassign [[[$block findInst clk_gate_root] findITerm A] getAvgXY] found x y
-  insert_buffer -load_pins clk_gate_root/A -buffer_cell $::env(CLOCK_ROOT_BUFFER) -location [list [um $x] [um $y]] \
-    -buffer_name clk_gate_delay_$trunk_stages -net_name clk_gate_delay_$trunk_stages
-  estimate_parasitics -placement
-  set skews [boundary_skews]
+set gate_delays {}
+for {set region 0} {$region < $region_count} {incr region} {
+  set names [dict get $region_tiles $region]
+  set pins [dict get $region_gate_pins $region]
+  lassign [dict get $region_gate_place $region] x y
+  set count 0
+  while {[mean_skew [boundary_skews $names]] > 0.5 * $step_estimate && $count < 12} {
+    incr count
+    set name clk_gate_delay_${region}_$count
+    insert_buffer -load_pins $pins -buffer_cell $delay_cell -location [list [um $x] [um $y]] \
+      -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+  }
+  lappend gate_delays $count
 }
 detailed_placement
-puts "boundary skew after $stages delay stages at the register tree root and $trunk_stages at the tile gate trunk:"
+set skews [boundary_skews]
+puts "boundary skew after $tree_delays delay stages at each register tree and [join $gate_delays +] at the\
+  gates, regions 0 to 3:"
 report_skews $skews
 
 proc pin_arrival_ss {iterm} {
@@ -861,7 +879,7 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN_PS) -skip_last_gasp -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(ARRAY_HOLD_MARGIN_PS) -max_buffer_percent 60
 estimate_parasitics -placement
@@ -879,7 +897,8 @@ puts $report "\nboundary skew, mean boundary register arrival against the tile's
 dict for {name corners} [boundary_skews] {
   puts $report [format "  %-10s ss %+6.1f ps  ff %+6.1f ps" $name [dict get $corners ss] [dict get $corners ff]]
 }
-puts $report "register tree delayed by $stages and tile gate trunk by $trunk_stages x $delay_cell"
+puts $report "register trees delayed by $tree_delays and gates by [join $gate_delays +] x $delay_cell,\
+  regions 0 to 3"
 close $report
 tee -file $out/timing.rpt {report_worst_slack -max -digits 1}
 tee -file $out/timing.rpt -append {report_tns -digits 1}

@@ -186,6 +186,10 @@ set buffer_cell $::env(ARRAY_HOLD_BUFFER)
 set step_setup_ps 25.0
 set buffers 0
 set skipped 0
+# Paths across a tile edge take ARRAY_TILE_HOLD_MARGIN_PS more, as at global routing.
+source flow/fea_array/tile_edges.tcl
+set tile_clocks [tile_edge_clock_pins]
+set_clock_uncertainty -hold [expr {8 + $::env(ARRAY_TILE_HOLD_MARGIN_PS)}] $tile_clocks
 # Path ends go stale once the timing is queried again, so their pins and slacks are read first.
 set misses {}
 foreach end [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
@@ -209,6 +213,7 @@ foreach miss $misses {
   }
 }
 puts "eco: $buffers hold buffers ahead of [expr {[llength $misses] - $skipped}] endpoints, $skipped left for lack of setup slack"
+unset_clock_uncertainty -hold $tile_clocks
 
 # The insertion names its cells with a suffix of its own, so the new cells are found by difference,
 # and the resized ones by their master.

@@ -1,0 +1,112 @@
+# hand-off views of both levels, from their final databases
+# The kit's extraction rules hold one model, so each level hands off one SPEF, which serves every
+# corner. The port budgets count from the clock arrival, which differs between corners, so the
+# constraints of each mode are written once for each corner.
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc))
+handoff_mode = $(word 1,$(subst ., ,$(1)))
+handoff_corner = $(call upper,$(word 2,$(subst ., ,$(1))))
+
+# With HANDOFF_READ_ONLY=1 the final files and the tile's views are named by their absolute paths,
+# which no rule of the flow makes. The hand-off then rebuilds when they change and never rebuilds
+# them, which keeps a signed-off layout as it is.
+handoff_source = $(if $(HANDOFF_READ_ONLY),$(abspath $(1)),$(1))
+HANDOFF_SCRIPTS := flow/common/handoff_sdc.tcl $(TILE_COMMON)
+
+# tile: the routed views, netlist, SPEF and GDS of the final database
+TILE_HANDOFF := $(TILE_BUILD)/handoff
+TILE_HANDOFF_SDC := $(call handoff_sdc,fea_tile)
+TILE_HANDOFF_FINAL := fea_tile.gds fea_tile.v fea_tile.spef
+TILE_HANDOFF_VIEWS := fea_tile.lef $(foreach corner,$(HANDOFF_CORNERS),fea_tile_$(corner).lib)
+TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/,$(TILE_HANDOFF_FINAL) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC))
+
+$(addprefix $(TILE_BUILD)/views/,$(TILE_HANDOFF_SDC)): $(TILE_BUILD)/views/fea_tile.%.sdc: \
+  $(call handoff_source,$(TILE_BUILD)/final/fea_tile.odb $(TILE_BUILD)/final/fea_tile.spef) \
+  constraints/fea_tile.func.sdc constraints/fea_tile.shift.sdc $(HANDOFF_SCRIPTS)
+	$(call openroad,$(TILE_BUILD)/views/sdc_$*.log,flow/common/handoff_sdc.tcl,$(tile_env) DESIGN=fea_tile \
+	  MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) OUT_DIR=$(TILE_BUILD)/views BLOCK_LIBS=)
+
+$(addprefix $(TILE_HANDOFF)/,$(TILE_HANDOFF_FINAL)): $(TILE_HANDOFF)/%: $(call handoff_source,$(TILE_BUILD)/final/%)
+	@mkdir -p $(@D)
+	cp $< $@
+$(addprefix $(TILE_HANDOFF)/,$(TILE_HANDOFF_VIEWS)): $(TILE_HANDOFF)/%: $(call handoff_source,$(TILE_BUILD)/views/%)
+	@mkdir -p $(@D)
+	cp $< $@
+$(addprefix $(TILE_HANDOFF)/,$(TILE_HANDOFF_SDC)): $(TILE_HANDOFF)/%: $(TILE_BUILD)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract comes out of the SS view's session and has no rule of its own, so make sees it change
+# only through the view.
+$(TILE_HANDOFF)/fea_tile.lef: $(call handoff_source,$(TILE_BUILD)/views/fea_tile_ss.lib)
+
+# top: the same views, written here, with the tiles and SRAMs as the top's own sessions read them
+ARRAY_TILE_LIB_TT := $(ARRAY_TILE_VIEWS)/fea_tile_tt.lib
+ARRAY_HANDOFF := $(ARRAY_BUILD)/handoff
+ARRAY_HANDOFF_SDC := $(call handoff_sdc,fea_array)
+ARRAY_HANDOFF_FINAL := fea_array.gds fea_array.v fea_array.spef
+ARRAY_HANDOFF_VIEWS := fea_array.lef $(foreach corner,$(HANDOFF_CORNERS),fea_array_$(corner).lib) $(ARRAY_HANDOFF_SDC)
+ARRAY_HANDOFF_FILES := $(addprefix $(ARRAY_HANDOFF)/,$(ARRAY_HANDOFF_FINAL) $(ARRAY_HANDOFF_VIEWS))
+ARRAY_HANDOFF_INPUTS := $(call handoff_source,$(ARRAY_BUILD)/final/fea_array.odb $(ARRAY_BUILD)/final/fea_array.spef \
+  $(foreach corner,SS TT FF,$(ARRAY_TILE_LIB_$(corner)))) $(ARRAY_SRAM_LIBS)
+array_handoff_libs = $(ARRAY_SRAM_LIBS) $(ARRAY_TILE_LIB_$(1))
+
+$(addprefix $(ARRAY_BUILD)/views/,$(ARRAY_HANDOFF_SDC)): $(ARRAY_BUILD)/views/fea_array.%.sdc: \
+  $(ARRAY_HANDOFF_INPUTS) constraints/fea_array.func.sdc constraints/fea_array.shift.sdc $(HANDOFF_SCRIPTS)
+	$(call openroad,$(ARRAY_BUILD)/views/sdc_$*.log,flow/common/handoff_sdc.tcl,$(array_env) DESIGN=fea_array \
+	  MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) OUT_DIR=$(ARRAY_BUILD)/views \
+	  BLOCK_LIBS='$(call array_handoff_libs,$(call handoff_corner,$*))')
+
+# Timing views from the functional constraints without the driving cell on the clock ports
+# (fea_array_model_CORNER.sdc), which the functional constraint session writes beside its own file.
+$(ARRAY_BUILD)/views/fea_array_%.lib: $(ARRAY_BUILD)/views/fea_array.func.%.sdc $(ARRAY_HANDOFF_INPUTS) \
+  flow/fea_array/views.tcl $(TILE_COMMON)
+	$(call openroad,$(ARRAY_BUILD)/views/views_$*.log,flow/fea_array/views.tcl,$(array_env) \
+	  CORNER=$(call upper,$*) BLOCK_LIBS='$(call array_handoff_libs,$(call upper,$*))')
+$(ARRAY_BUILD)/views/fea_array.lef: $(ARRAY_BUILD)/views/fea_array_ss.lib
+
+$(addprefix $(ARRAY_HANDOFF)/,$(ARRAY_HANDOFF_FINAL)): $(ARRAY_HANDOFF)/%: $(call handoff_source,$(ARRAY_BUILD)/final/%)
+	@mkdir -p $(@D)
+	cp $< $@
+$(addprefix $(ARRAY_HANDOFF)/,$(ARRAY_HANDOFF_VIEWS)): $(ARRAY_HANDOFF)/%: $(ARRAY_BUILD)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(ARRAY_HANDOFF)/fea_array.lef: $(ARRAY_BUILD)/views/fea_array_ss.lib
+
+# read-back of the top: its SS view and its extracted netlist under the hand-off constraints, and
+# the netlist under the project's constraints on the final database
+# The view may differ from the netlist by 5 ps in the worst slack of a port group, and the plain
+# constraints from the project's by the 0.05 ps of their rounding.
+HANDOFF_VIEW_TOLERANCE_PS := 5
+HANDOFF_SDC_TOLERANCE_PS := 0.1
+ARRAY_HANDOFF_CHECK := $(ARRAY_BUILD)/handoff_check
+ARRAY_HANDOFF_DB := $(call handoff_source,$(ARRAY_BUILD)/final/fea_array.odb)
+$(ARRAY_HANDOFF_CHECK)/readback.rpt: $(ARRAY_HANDOFF_FILES) $(TILE_HANDOFF)/fea_tile_ss.lib $(ARRAY_HANDOFF_DB) \
+  constraints/fea_array.func.sdc scripts/check_handoff.py scripts/handoff_ports.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_handoff.py --design fea_array --handoff $(ARRAY_HANDOFF) --mode func --corner ss \
+	  --libs '$(LIBS_SS)' --macro-libs '$(ARRAY_SRAM_LIBS)' --block-libs $(TILE_HANDOFF)/fea_tile_ss.lib \
+	  --source-sdc constraints/fea_array.func.sdc --db $(ARRAY_HANDOFF_DB) --tolerance $(HANDOFF_VIEW_TOLERANCE_PS) \
+	  --sdc-tolerance $(HANDOFF_SDC_TOLERANCE_PS) --work $(@D) --report $@.next --threads $(THREADS)
+	@mv $@.next $@
+
+# the hand-off folders hold exactly these files
+define handoff_prune
+	@for file in $(1)/*; do \
+	  case " $(2) " in *" $$file "*) ;; *) echo "removed $$file"; rm -f $$file ;; esac; \
+	done
+endef
+
+# targets
+# tile-handoff also builds the tile's final database and views, through the prerequisites that the
+# tile's own file gives it. handoff names the files alone.
+.PHONY: handoff array-handoff handoff-check
+tile-handoff: $(TILE_HANDOFF_FILES)
+	$(call handoff_prune,$(TILE_HANDOFF),$(TILE_HANDOFF_FILES))
+array-handoff: $(ARRAY_HANDOFF_FILES)
+	$(call handoff_prune,$(ARRAY_HANDOFF),$(ARRAY_HANDOFF_FILES))
+handoff: $(TILE_HANDOFF_FILES) $(ARRAY_HANDOFF_FILES)
+	$(call handoff_prune,$(TILE_HANDOFF),$(TILE_HANDOFF_FILES))
+	$(call handoff_prune,$(ARRAY_HANDOFF),$(ARRAY_HANDOFF_FILES))
+handoff-check: $(ARRAY_HANDOFF_CHECK)/readback.rpt
