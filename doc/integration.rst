@@ -1,103 +1,173 @@
 Clevedon-FEA integration notes
 ==============================
 
-Clevedon-FEA is one feature-extraction array of the ranking accelerator,
-which carries six of them, one per posting stream. It is a hard block in
-ASAP7, about 455 x 227 um by the trial floorplan figures. It takes hit beats
-from a posting decoder on its west edge and sends feature words to the scorer
-from its east edge. Query programs reach it over the configuration ring. The port
-behaviour is defined in the Interface document, and the design in the
-Clevedon-FEA specification. These notes collect what the chip team needs to
-place, connect and drive the block.
+Clevedon-FEA is one feature-extraction array of the ranking accelerator, which
+carries six of them, one per posting stream. The block ``fea_array`` is
+hardened in ASAP7 for a core clock of 1.0667 GHz. It takes hit beats from a
+posting decoder on its west edge, sends feature words to the scorer from its
+east edge and receives query programs over the configuration ring. The port
+behaviour is defined in the Interface document and the design in the
+Clevedon-FEA specification.
 
-Figures marked as estimates or trial figures come from the specification and
-are replaced as the flow reaches them. No timing, power or IR figure of the
-block has been measured yet. The latency figures below were measured in RTL
-simulation by the latency probe (``make -f Makefile -f tests/tests.mk
-latency``).
+The layout described here is the final layout of run ``array-route-4``
+(flow of commit 40a34be) with the routed tile of ``tile-route-2``. Both
+levels pass every check of the sign-off command: the top in
+``array-signoff-4`` (run record "Top sign-off, fourth run") and the tile in
+its own run (run record "Tile sign-off"). Every figure below names the run
+that made it.
 
-Ports and budgets
------------------
-
-Budgets are for the ``func`` mode at SS 0.63 V 100 C and count from the mean
-clock arrival at the block's port registers. Every output is driven by a
-register, and no output depends on an input in the same cycle.
+Outline and floorplan
+---------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Dir
-     - Bits
-     - Edge
-     - Clock
-     - Outside delay
-   * - ``clk``, ``rst_n``
-     - in
-     - 1, 1
-     - west
-     - clock, asynchronous reset
-     -
-   * - ``hit_valid``, ``hit_data``
-     - in
-     - 1, 128
-     - west
-     - ``clk``
-     - 420 ps
-   * - ``hit_ready``
-     - out
-     - 1
-     - west
-     - ``clk``
-     - 420 ps
-   * - ``feat_valid``, ``feat_last``, ``feat_data``
-     - out
-     - 1, 1, 512
-     - east
-     - ``clk``
-     - 515 ps
-   * - ``feat_query``, ``feat_tag``
-     - out
-     - 4, 26
-     - east
-     - ``clk``
-     - 515 ps
-   * - ``feat_ready``
-     - in
-     - 1
-     - east
-     - ``clk``
-     - 515 ps
-   * - ``ring_clk``, ``ring_rst_n``
-     - in
-     - 1, 1
-     - west
-     - clock, asynchronous reset
-     -
-   * - ``ring_in_valid``, ``ring_in_data``
-     - in
-     - 1, 16
-     - west
-     - ``ring_clk``
-     - 5 ns
-   * - ``ring_out_valid``, ``ring_out_data``
-     - out
-     - 1, 16
-     - west
-     - ``ring_clk``
-     - 5 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, out
-     - 1, 22, 22
-     - west
-     - ``clk`` and ``ring_clk`` in ``shift``
-     - set by the block's ``shift`` constraints
+   * - Item
+     - Value
+   * - ``fea_array`` outline
+     - 477.36 x 238.68 um (113,936 um2), core equal to the die, origin at
+       the lower left corner
+   * - ``fea_tile`` outline
+     - 102.600 x 85.860 um (8,809 um2), core inset by 1.08 um
+   * - Tiles
+     - ``u_tile_0`` to ``u_tile_3`` R0 at y = 152.82 um, ``u_tile_4`` to
+       ``u_tile_7`` MX at y = 0, columns at x = 25.920, 133.488, 241.056 and
+       348.624 um
+   * - Channels between tiles
+     - 4.968 um
+   * - Spine
+     - y = 85.86 to 152.82 um (66.96 um)
+   * - West and east margins
+     - 25.920 um and 26.136 um
+   * - Program SRAM pairs (``fakeram_256x64``, R0 and MY back to back)
+     - x = 60.480, 152.496, 206.064 and 259.632 um, y = 97.20 um, pair
+       ``k`` serving tiles ``k`` and ``k`` + 4
+   * - Feature SRAM pairs (``fakeram7_64x256``, R0 and MY back to back)
+     - x = 313.632 and 400.464 um, y = 95.04 um
 
-The decoder is placed next to the west edge and the scorer across the die,
-which is why the hit and feature budgets differ. The ready signals take the
-budget of their data. The ring budgets hold in both modes. Uncertainty is
-28 ps for setup and 8 ps for hold, with 5% OCV, and hold is also met at FF
-with minimum RC.
+The tiles sit in two rows of four with their pins facing the spine. The
+spine holds the SRAMs, the broadcast and drain registers and the tile clock
+gates, the west margin the input stage and the ring node, and the east
+margin the feature buffer's output stage.
+
+.. image:: ../runs/images/fea_array_floorplan.png
+
+.. image:: ../runs/images/fea_tile_floorplan.png
+
+Both pictures are drawn from the final DEF by ``make pictures``
+(``scripts/floorplan_image.py``) without wires. The registers of the ten
+machines interleave over most of the tile, so no machine has a region of its
+own.
+
+Pins
+----
+
+Every signal pin lies on the west or east edge of the die. The north and
+south edges have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+     - Position
+   * - west
+     - ``hit_valid``, ``hit_data``, ``hit_ready``, ``ring_in_*``,
+       ``ring_out_*``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - M4 (127 pins), M6 (84 pins)
+     - 211
+     - y = 84.9 to 154.0 um, except ``scan_in[21:16]`` at y = 237.2 to
+       237.7 um
+   * - west
+     - ``clk``, ``ring_clk``
+     - M6
+     - 2
+     - y = 119.31 um, on the spine centre line, and 123.34 um
+   * - east
+     - ``feat_data``, ``feat_valid``, ``feat_last``, ``feat_query``,
+       ``feat_tag``, ``feat_ready``
+     - M4
+     - 545
+     - equal steps of 0.431 um from y = 2.22 to 236.46 um
+
+The east pins stand in bit order, ``feat_data[255:0]`` from the bottom,
+then ``feat_last``, ``feat_query``, ``feat_ready``, ``feat_tag`` and
+``feat_valid`` between y = 112.4 and 126.3 um, then ``feat_data[511:256]``.
+This order is set by the flow. The west pins are placed by the pin placer
+clear of every M6 supply strap that reaches the edge, so their order can
+change when the top is placed again, and the abstract gives them exactly.
+M4 pins are 0.084 x 0.024 um and M6 pins 0.064 to 0.069 x 0.032 um, on the
+die edge.
+
+The tile has its 240 signal pins on its south edge, on M3 and M5 in turn,
+from x = 2.2 to 100.2 um, with the beat and program ports to the west, the
+clock and reset in the middle and the drain port to the east. North tiles
+stand R0 and south tiles MX, so every tile's pins face the spine, and the
+abstract of the tile allows mirroring.
+
+Supply, bumps and layers
+------------------------
+
+The block has one supply, VDD and VSS, with no power switches. Power and IR
+drop are analysed at 0.7 V, the supply of the TT corner. The supply enters
+only through the bumps on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top (``fea_array``)
+     - Tile (``fea_tile``)
+   * - M1, M2
+     - Cell rails, 0.018 um
+     - Cell rails, 0.018 um
+   * - M5
+     - Straps 0.12 um, pairs every 5.4 um
+     - Straps 0.12 um, pairs every 5.4 um
+   * - M6
+     - Straps 0.288 um, pairs every 5.4 um
+     - Straps 0.288 um, pairs every 5.4 um, which are the tile's supply
+       pins (16 for each rail)
+   * - M7
+     - Straps 0.544 um, pairs every 10.8 um, also over the tiles
+     - Not used
+   * - M8, M9
+     - Straps 1.6 um, a VDD and VSS pair every 6.25 um over the whole die,
+       each rail a quarter of the layer
+     - Not used
+
+The SRAMs' supply pins are M4 bars, met by the top's M5 straps.
+
+The bumps stand at a pitch of 50 um in 10 columns and 5 rows, centred on
+the die. Bump (``i``, ``j``) lies at x = 13.68 + 50\ ``i`` um and
+y = 19.34 + 50\ ``j`` um, for ``i`` = 0 to 9 and ``j`` = 0 to 4, and is VDD
+when ``i`` + ``j`` is even and VSS otherwise. That gives 25 bumps of each
+rail in a checkerboard, VDD at the lower left corner. Each 16 um pad lies over
+two M9 straps of its rail (VDD) or three (VSS). The sign-off's IR check is
+fed at four points along each of those straps, 200 points on VDD and 300 on
+VSS, and ``signoff/fea_array.bumps.toml`` lists them as the grid stage
+writes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use over the block
+   * - M1 to M6
+     - Tiles and top: cells, signals and the grid
+   * - M7
+     - Top signals and the M7 supply straps
+   * - M8, M9
+     - Supply mesh over the whole die, no signals
+   * - V9 and Pad
+     - Bump connections only
+
+No layer of M1 to M9 is free above the block, so chip wiring must pass
+around it. Inside the block the tiles route up to M6, and the top crosses
+them on M7.
 
 Clocks and resets
 -----------------
@@ -108,202 +178,375 @@ Clocks and resets
    * - Clock
      - ``func``
      - ``shift``
+     - Mean arrival at the port registers, SS / TT / FF
    * - ``clk``
-     - 1.0667 GHz (0.9375 ns)
-     - 100 MHz
+     - 0.9375 ns (1.0667 GHz)
+     - 10 ns
+     - 570.0 / 441.1 / 367.6 ps, 1,795 port registers
    * - ``ring_clk``
-     - 100 MHz, asynchronous to ``clk``
-     - 100 MHz
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - 151.3 / 112.8 / 91.8 ps, 183 port registers
 
-``clk`` is one eighth of the LPDDR5X-8533 rate that the decoders stream from.
-Both resets are active low, asserted asynchronously and synchronized inside
-the block in two or three edges of the domain's own clock. Either can be
-asserted alone at any time. Clocks must run while a reset is asserted, because
-the block's flops have no asynchronous reset. Counted from the first ``clk``
-edge that samples the new level of ``rst_n``, ``hit_ready`` is low from the
-third edge after assertion and can be high again from the fifth edge after
-release.
+The arrivals are counted from the clock pin and come from the clocks check of
+``array-signoff-4``. The ``clk`` port registers lie within 28.3 ps of their
+mean at SS (limit 46.9 ps, 5% of the period), 23.7 ps at TT and 21.2 ps at FF.
+The chip clocks the decoder and the scorer to meet the port budgets counted
+from these arrivals (Port timing).
 
-The power-up order is as follows.
+Both resets are active low, asserted asynchronously, and synchronized inside
+the block by ``fea_reset_sync``. They then act as synchronous resets,
+because the scan flops of ASAP7 have no asynchronous reset, so both clocks
+must run while a reset is asserted. A reset must last at least one cycle of
+its own clock.
 
-1. Start both clocks and hold each reset low for at least one cycle of its
-   own clock.
-2. Release ``rst_n`` and ``ring_rst_n`` in either order.
-3. Write the query programs over the ring. Program memory is undefined after
-   power-up and is kept through both resets, so a query must be written
-   before its first document.
-4. Offer beats once ``hit_ready`` is high.
+The power-up sequence is as follows.
 
-After a core reset alone, the documents in flight are lost, the block has no
-loaded query, and the first document loads its program. A write that the ring
-answered done before the reset is still written, and it can be written twice
-with the same word. A scorer that has taken part of a document when the core
-is reset must drop that document.
+1. Start ``clk`` and ``ring_clk``, with ``scan_en`` low.
+2. Hold ``rst_n`` and ``ring_rst_n`` low for at least one cycle of each
+   clock.
+3. Release both resets, in either order.
+4. Write every query program that will be used over the ring, as the
+   Interface document gives it in section Configuration ring. The program
+   memory is undefined after power-up and is kept through both resets.
+5. Offer beats once ``hit_ready`` is high.
 
-After a ring reset alone, the core domain goes on. A request that the core had
-not yet taken is lost, even if it was answered done, and the sender must
-write it again. Writes and reads are answered busy until the core has finished
-any request that it had taken. A request that the core had taken is lost if
-both resets are asserted before the core finishes it. The sender repeats any
-message that did not return answered.
-
-Programming a query
--------------------
-
-A query program is ``M`` = 10 configuration words for each of the eight
-tiles, 80 writes in all. Each is one write message of seven words followed by
-at least one idle cycle.
+A query is ``M`` = 10 words for each of the eight tiles, 80 write messages of
+seven words and an idle cycle each. At the full ring rate one query therefore
+takes at least 6.4 us and all 16 queries 102.4 us.
 
 .. list-table::
    :header-rows: 1
 
-   * - Word
-     - Write message
-   * - 0
-     - Hop count ``[15:12]``, command 0x1 ``[11:8]``
-   * - 1
-     - Tile ``[10:8]``, query ``[7:4]``, machine ``[3:0]``
-   * - 2 to 5
-     - Configuration word, bits ``[15:0]`` first
-   * - 6
-     - Status, sent as 0
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - ``hit_ready`` and ``feat_valid`` are low from the fourth ``clk`` edge
+       after assertion at the latest, until the core and every tile have
+       left reset. The documents in flight, the shadow banks, the feature
+       buffer and the tag queue are emptied and no query is loaded. A scorer that has taken part
+       of a document must drop it. The program memory is kept, the ring
+       answers writes and reads with core in reset, and a write that it
+       answered done before the reset is written after it.
+   * - ``ring_rst_n`` alone
+     - ``ring_out_valid`` is low and ring input is dropped. The core domain
+       goes on. A request that the core had not taken is lost, even if it
+       was answered done, and writes and reads are answered busy until the
+       core has finished a request that it had taken.
+   * - Both
+     - A request that the core had taken and not finished is lost.
 
-The hop count is the number of nodes between the sender and the addressed
-array, 0 for the first node after the sender. The message travels on around
-the ring and returns to its sender with the status filled in.
+The first access after each reset is served:
+
+- After ``rst_n`` rises, ``hit_ready`` is high from the fifth ``clk`` edge,
+  counted from the first edge that samples the pin high, and a beat offered
+  in that cycle is taken. The first document loads its program, so its start
+  beat reaches the machines' state at edge 19 to 21 after acceptance, as at
+  a query switch.
+- After ``ring_rst_n`` rises, the node takes words from the third
+  ``ring_clk`` edge and drops those sampled at the first two. A message whose
+  first word is sampled at the third edge follows idle cycles and is served.
+
+Bench runs ``+test=core_reset`` and ``+test=ring_reset`` assert each reset
+alone in mid-traffic and offer a beat or a ring message in the first cycle
+after it ends. Both pass on RTL and on the synthesized and final netlists in
+``array-signoff-4``. Both resets must be asserted after scan shift, and the
+ring carries traffic only in functional mode, with the ``ring_clk`` period
+more than four ``clk`` periods.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's port registers, in
+every mode and at every corner. The constraints name the port register whose
+arrival is nearest that mean as the reference, and the hand-off constraints
+fold its arrival at each corner into the port delays, so that they count
+from the clock pins. Setup uncertainty is 28 ps and
+hold uncertainty 8 ps, with 5% OCV on cells and wires. Setup is signed off at
+SS 0.63 V 100 C with maximum RC, and hold also at FF with minimum RC. Inputs
+are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Status returned
-     - Sender action
-   * - 0, unanswered
-     - The message was cut short, or met a node that was leaving reset.
-       Send it again.
-   * - 1, done
-     - The write will reach program memory, even across a core reset, unless
-       a ring reset comes before the core has taken it (see above).
-   * - 2, busy
-     - Send the same message again.
-   * - 3, core in reset
-     - Send it again after the core leaves reset. A status message (command
-       0x3) shows the core reset state in bit 0 of data word 2.
-   * - 4, malformed
-     - Unknown command or machine number of 10 or more. Correct the message.
+   * - Ports
+     - Mode
+     - Outside delay
+     - Inside share
+     - Worst setup slack at SS, ``array-signoff-4``
+   * - ``hit_valid``, ``hit_data``
+     - both
+     - 420 ps in
+     - 489.5 ps
+     - +5.9 ps, ``hit_data[97]`` to ``hit_ready``
+   * - ``hit_ready``
+     - both
+     - 420 ps out
+     - 489.5 ps
+     -
+   * - ``feat_valid``, ``feat_last``, ``feat_data``, ``feat_query``,
+       ``feat_tag``
+     - both
+     - 515 ps out
+     - 394.5 ps
+     - +4.2 ps, ``lane_select[10]`` to ``feat_data[215]``
+   * - ``feat_ready``
+     - both
+     - 515 ps in
+     - 394.5 ps
+     -
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - both
+     - 5 ns
+     - 4.97 ns
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - 100 ps
+     - 809.5 ps
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - 2.5 ns
+     - 7.47 ns
+     -
+   * - ``rst_n``, ``ring_rst_n``
+     - both
+     - none
+     - one core period from the pin to the first synchronizer flop
+     -
 
-A read (command 0x2) is answered busy while the word is fetched, and the
-repeated message returns done with the word in its data words. A sender must
-repeat a read answered busy before it reads another address. Every write or
-read that the array accepts in between discards the fetched word, and two
-senders that read different addresses in turn would never be answered
-done.
+The inside share is the period less the outside delay and the setup
+uncertainty. Every output is driven by a register. The worst hold slack at
+an output is +34.5 ps at FF, and at an input +8.9 ps at FF (``scan_in[20]``
+to ``issue_hits[39]``), both in ``array-signoff-4``. The only timing
+exceptions are the reset inputs and the ``clk`` to ``ring_clk`` crossings,
+each bounded to one core period with no hold check.
 
-At the full ring rate a message takes eight cycles of ``ring_clk``. In unit
-simulation of the ring node, a burst at the full rate took 80 ns a write with
-no busy answer, so one query takes about 6.4 us and the whole memory about
-102 us.
+``hit_ready`` is a register, but its next value depends on the beat offered
+in the same cycle. The input stage compares the query id ``hit_data[99:96]``
+with the loaded query and counts the shadow bank that an end marker
+``hit_data[101]`` would take, so the path from those bits and ``hit_valid``
+to the ``hit_ready`` register is the longest of the hit interface, with
++5.9 ps of setup slack at SS in ``array-signoff-4`` (it missed by 0.7 ps in
+``array-signoff-3``). The decoder must deliver them within the full 420 ps
+budget. When a start beat of a query other than the loaded one is accepted,
+``hit_ready`` falls in the next cycle and stays low until that beat leaves
+the input register, at edge 12 to 14 after acceptance (``M`` + 2 to
+``M`` + 4). The beat reaches the machines' state at edge 21 at the latest,
+against edge 7 for every other beat, and it is the only beat that waits.
+This query switch is the one exception to the latency and rate targets. The
+decoder should send the documents of one query together, since alternating
+queries on documents of 12 beats take up to 26 cycles a document.
 
-The ring may carry traffic only in functional mode, with the ``ring_clk``
-period more than four ``clk`` periods. Both resets must be asserted after
-scan shift.
-
-A query may be rewritten while documents of it are in flight. The open
-document keeps the program it loaded, and the next document of that query
-loads the new one.
-
-Backpressure
-------------
-
-``hit_ready`` comes from a register and does not depend on ``hit_valid``.
-Within one query and with ``feat_ready`` high, the block takes a beat in every
-cycle as long as every document has at least 10 beats. Shorter documents are
-taken at one document end every 10 cycles. The measured latency from
-acceptance to every machine's state is 7 cycles, or 8 for a start beat that
-arrives while a document is still open.
-
-The scorer may hold ``feat_ready`` low at any time. The feature buffer holds
-twelve documents. When it is full, drains stop, and ``hit_ready`` falls once a
-further document end could not find a free shadow bank. No beat or feature
-word is lost or reordered, and the document rate returns to one every 12
-cycles after the stall.
-
-Query switch
-------------
-
-The latency and rate targets hold within a query. A document whose query
-differs from the loaded one waits for its program. Its start beat is
-accepted, ``hit_ready`` falls from the next cycle, and the beat reaches the
-machines' state at edge 21 after acceptance at the latest (``M`` + 11),
-against edge 7 for every other beat. The latency probe measured 19 to 21
-cycles for such beats. Only that beat waits. Alternating queries on documents
-of 12 beats take at most 26 cycles a document. The decoder should therefore
-send the documents of one query together.
-
-A start beat that arrives while a document is open and also carries the end
-marker waits for a second free shadow bank, so it can reach the state later
-than edge 8. This happens only when the decoder breaks the document
-framing.
+The top is signed off with the tiles' timing views. Flat timing of the whole
+array on the final netlists and parasitics (``make flat-timing``) reads
+-0.1 ps of setup slack at SS against +4.2 ps with the views, +4.6 ps of hold
+at FF, and boundary skew up to 89.9 ps against the specification's 30 ps,
+with the worst hold across a tile boundary at +8.6 ps. A flat chip-level
+analysis should expect the same.
 
 Scan
 ----
 
-The block is full scan with 22 chains, shifted at 100 MHz with ``scan_en``
-high. ``scan_en`` must be low in functional mode.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Contents
+     - Clock
+     - Length in flops
+   * - 2\ ``t``, ``t`` = 0 to 7
+     - Tile ``t``, its first chain
+     - ``clk``
+     - 2,478
+   * - 2\ ``t`` + 1, ``t`` = 0 to 7
+     - Tile ``t``, its second chain
+     - ``clk``
+     - 2,477
+   * - 16, 17, 19, 20
+     - Core registers of the top
+     - ``clk``
+     - 1,053
+   * - 18
+     - Core registers of the top
+     - ``clk``
+     - 1,054
+   * - 21
+     - Ring registers
+     - ``ring_clk``
+     - 270
+
+The chains hold 45,176 flops. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. The lengths are those of the flow's chain reports, written
+at placement for the tile of ``tile-route-2`` (run record "Placement with
+scan") and for the top of ``array-route-4``.
+
+In shift mode ``scan_en`` is high and both clocks run at 10 ns. Every clock
+gate takes ``scan_en`` as its test enable, so every gate is open during
+shift. Chain 21 shifts on ``ring_clk`` and the others on ``clk``.
+
+``scan_en`` is a static mode signal. Each mode's constraints hold it at a
+constant, so no path from the pin is timed, and it fans out through a buffer
+tree to every scan flop and clock gate. The chip must change ``scan_en`` only
+while both clocks are stopped, or leave it several shift periods to settle
+before the next edge. It must be low in functional mode.
+
+In ``array-signoff-4`` the shift mode has +684.8 ps of setup slack at SS
+and +809.4 ps at FF, and +19.6 ps of hold slack at SS and +8.9 ps at FF.
+The scan shift simulation passed through all 22 chains of the final
+netlists of ``array-route-3`` (``make scan-shift-array``) and
+through both chains of the tile's final netlist (``make scan-shift-tile``).
+On the final netlists of ``array-route-4`` its Verilator build stopped with
+exit status 2, and the run was not repeated.
+
+Power and IR drop
+-----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain
-     - Contents
-     - Clock
-   * - 0 to 15
-     - Tile ``t`` on chains 2\ ``t`` and 2\ ``t`` + 1
-     - ``clk``
-   * - 16 to 20
-     - Top core registers, at most 2,000 flops each
-     - ``clk``
-   * - 21
-     - Ring registers
-     - ``ring_clk``
+   * - Load
+     - Power at TT
+     - Source
+   * - Virus, whole block
+     - 226.5 mW. The eight tiles count 127.7 mW, the twelve SRAMs 72.0 mW
+       (their Liberty power and the 3 mW each of the sign-off configuration)
+       and the top's own cells 26.8 mW.
+     - Sign-off power check of ``array-signoff-4``, over the sustained
+       window of ``+test=virus`` (6,637.9 to 7,751.3 ns)
+   * - Virus, one tile
+     - 15.96 mW (clock network 3.87 mW)
+     - Tile's sign-off run on ``tile-route-2``
+   * - Stream
+     - 176.2 mW of cells (clock network 42.9 mW) and 36.0 mW of SRAMs
+     - ``make idle-power`` on the final netlists of ``array-route-4`` and
+       ``tile-route-2``, sustained window of ``+test=stream``
+   * - Idle, clock running and no hits
+     - 22.2 mW of cells (clock network 64% of it) and 36.0 mW of SRAMs,
+       12.60% of the stream run's cell power (limit 15%)
+     - The same run of ``make idle-power``, idle window of ``+test=stream``
 
-Each tile chain holds about 2,460 flops by the trial synthesis (4,928 flops
-a tile). The lengths of the top chains are not yet known.
+The sign-off takes its activity from a simulation without cell delays, so
+glitch power is left out. The stream and idle figures take RTL activity on
+the final netlists and are estimates. The tiles' clock gates are closed in
+the idle window.
+
+The static IR limit is 3% per rail at 1.25 times virus power. The drop
+scales with the current, so the limit is 2.4% at virus power, and the drops
+of the two levels add. The tile's share is 0.4% from its M6 pins and the
+top's 2.0% from the bumps to the tile pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Power
+     - VDD
+     - VSS
+     - Share
+   * - ``fea_tile``
+     - Tile sign-off on ``tile-route-2``
+     - 15.96 mW
+     - 0.31% (2.15 mV)
+     - 0.32% (2.26 mV)
+     - 0.4%
+   * - ``fea_array``
+     - ``array-signoff-4``
+     - 226.5 mW
+     - 1.62% (11.35 mV)
+     - 1.41% (9.85 mV)
+     - 2.0%
+   * - Sum at virus power
+     -
+     -
+     - 1.93%
+     - 1.73%
+     - 2.4%
+   * - Sum at 1.25 x virus power
+     -
+     -
+     - 2.41%
+     - 2.16%
+     - 3%
+
+The top's VDD drop peaks at a clock buffer of the westmost register region
+in the spine, and its VSS drop at the pins of ``u_tile_2``. The maps and the
+history of every grid and clock buffer change are in the run record "IR drop
+record". The check is static, with ideal supplies at the bump feed points.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the final database. None has been built
-yet.
+``make handoff`` builds the views of both levels from their final databases
+into ``build/fea_tile/handoff`` and ``build/fea_array/handoff``, and
+``make tile-handoff`` and ``make array-handoff`` build one level each. With
+``HANDOFF_READ_ONLY=1`` the views are made from the signed-off files as they
+stand and never rebuild them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Use
+     - Files of ``fea_array``
+     - Corners and use
    * - GDS
-     - Merge into the chip layout, DRC and LVS at chip level
-   * - LEF
-     - Abstract for chip floorplan, placement and routing (outline, pins,
-       blockages up to M7, power pins on M9)
-   * - Liberty, SS, TT and FF
-     - Timing model for chip-level STA, one corner a file
-   * - Verilog netlist
-     - Chip-level LVS, equivalence and gate-level simulation
-   * - SPEF, one per corner
-     - Parasitics for flat chip-level STA together with the netlist
-   * - SDC, ``func`` and ``shift``
-     - Constraints of the block, to derive the chip's budgets and to time the
-       block flat
+     - ``fea_array.gds``
+     - Layout with the tiles' own layout. The SRAMs are black boxes, since
+       the PDK has no layout of them.
+   * - LEF abstract
+     - ``fea_array.lef``
+     - Outline, pins and blockages on every occupied layer, for chip
+       floorplanning and routing
+   * - Liberty
+     - ``fea_array_ss.lib``, ``fea_array_tt.lib``, ``fea_array_ff.lib``
+     - One corner a file, each written in an OpenROAD session of its own
+       from the extracted layout with the tiles' and SRAMs' views
+   * - Netlist
+     - ``fea_array.v``
+     - Final netlist with the tiles and SRAMs as instances, for LVS,
+       equivalence and gate-level simulation, together with ``fea_tile.v``
+   * - SPEF
+     - ``fea_array.spef``
+     - One file for every corner, because the PDK has one extraction model
+   * - SDC
+     - ``fea_array.func.ss.sdc`` and the other pairs of mode and corner
+     - The block's constraints with every object named and the reference
+       register's arrival folded into the port delays, for chip budgets and
+       flat timing
 
-Supply and bumps
-----------------
+The tile's folder holds the same views of ``fea_tile``. ``make
+handoff-check`` reads the SS view and the extracted netlist of the top
+under the hand-off constraints and compares their worst slack by port group
+within 5 ps. When these notes were written, ``make handoff`` had not yet
+been run on the final layouts, and the top reads the tile views that
+``tile-route-2`` wrote.
 
-The block has one supply, VDD and VSS, with no power switches. It takes its
-supply from a bump array at 50 um pitch over the whole block, VDD and VSS in a
-checkerboard, about 41 bumps (estimate from the trial outline) landing on
-M9. M8 and M9 carry power
-only. Static IR drop inside the block is at most 2.4% per rail at virus power
-(3% at 1.25 times virus power), shared as 2.0% in the top and 0.4% in the
-tiles. The first estimate of virus power, made for 96 machines, is 110 to
-160 mW of standard cells plus 36 mW of SRAMs. The drop and the power are not
-yet measured.
+Estimates and unchecked items
+-----------------------------
+
+- The SRAMs have typical timing views only. Paths through them are estimates,
+  and the constraints derate their delays by 10% rather than 5% and their
+  setup and hold by 10%. Their power counts as their Liberty power and 3 mW
+  each, so the power and IR figures are estimates. The SRAM simulation
+  models are the project's own.
+- The PDK has no antenna rules, so no antenna check was run at either level.
+  The chip's antenna check must cover the block.
+- The sign-off's DRC deck runs on a sample of windows. ``array-signoff-4``
+  ran it on 231 of the die's 1,152 windows, and the tile's sign-off on 36 of
+  99. The markers in rules that stock blocks break too (199,293 at the top,
+  13,144 in the tile) were not judged. The SRAMs entered DRC and LVS as their
+  LEF pins.
+- The PDK has no LVS deck. The sign-off traced the GDS's metal and vias to
+  the cells' pins and extracted no device, and the top traced the tiles to
+  their pins.
+- IR drop is static. Dynamic drop and electromigration were not judged.
+- The PDK's extraction rules hold one model, so the slow and fast corners
+  are timed with the same parasitics.
+- The flat timing of the whole array misses by 0.1 ps and exceeds the
+  boundary skew bound (Port timing).
+- ``make signoff`` has not been run from a clean checkout end to end. Its
+  steps were run one by one on the build folders of ``tile-route-2`` and
+  ``array-route-4``.

@@ -67,3 +67,45 @@ slvt-final:
 	$(PYTHON) scripts/report_vt.py $(ARRAY_NETLIST) --max-slvt $(MAX_SLVT_PERCENT) $(addprefix --macro ,$(ARRAY_MACROS)) \
 	  > $(ANALYSIS_BUILD)/vt_array.rpt || { cat $(ANALYSIS_BUILD)/vt_array.rpt; exit 1; }
 	@cat $(ANALYSIS_BUILD)/vt_array.rpt
+
+# floorplan pictures of the final layouts
+# They are drawn from placement and pins alone, without wires, so that the supply mesh hides nothing.
+PICTURE_DIR := runs/images
+FLOORPLAN_IMAGE := $(PYTHON_KLAYOUT) scripts/floorplan_image.py --technology $(LAYOUT_TECHNOLOGY) \
+  $(addprefix --skip ,$(FILL_CELLS) $(TAP_CELL)) --group 'clock tree buffers=^(?:clk|delaybuf)'
+
+.PHONY: pictures
+pictures: $(PICTURE_DIR)/fea_array_floorplan.png $(PICTURE_DIR)/fea_tile_floorplan.png
+
+$(PICTURE_DIR)/fea_array_floorplan.png: $(ARRAY_BUILD)/final/fea_array.def scripts/floorplan_image.py scripts/ir_map.py
+	$(FLOORPLAN_IMAGE) $< $@ $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(ARRAY_SRAM_LEFS) $(ARRAY_TILE_LEF)) \
+	  --title 'fea_array final layout' --scale 1.7 --bin 2 --scale-bar 50 --mark 'tile clock gates= ICG' \
+	  --macro 'tiles=fea_tile' --macro 'program SRAMs P0-P7=fakeram_256x64' --macro 'feature SRAMs F0-F3=fakeram7_64x256' \
+	  --label 'TILE \1=^u_tile_(\d)$$' --label 'P\1=^u_program\.ram\[(\d)\]' --label 'F\1=^u_feature_buffer\.u_ram_(\d)' \
+	  --pins 'hit=^hit_' --pins 'ring=^ring_(in|out)_' --pins 'clk, rst=^(clk|ring_clk|rst_n|ring_rst_n)$$' \
+	  --pins 'scan=^scan_' --pins 'feat=^feat_'
+
+$(PICTURE_DIR)/fea_tile_floorplan.png: $(TILE_BUILD)/final/fea_tile.def scripts/floorplan_image.py scripts/ir_map.py
+	$(FLOORPLAN_IMAGE) $< $@ $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
+	  --title 'fea_tile final layout' --scale 6 --bin 1 --scale-bar 10 --light --mark 'clock gates= ICG' \
+	  --group 'input, match and drain registers=^(?:beat_|match_|program_|drain_|end_stage|read_bank)' \
+	  --group 'M{} machine registers=^machine\[(\d+)\]\.' \
+	  --pins 'beat=^bcast_' --pins 'program=^prog_' --pins 'clk, rst=^(clk|rst_n)$$' \
+	  --pins 'drain start, scan=^(drain_start|scan_)' --pins 'drain=^drain_(valid|data)'
+
+# small virus IR maps of one sign-off run for the IR record, named after the run, for example
+#   make ir-record-maps IR_RECORD_RUN=build/signoff/fea_array IR_RECORD_NAME=fea_array_ir \
+#     IR_RECORD_TAG=signoff_4 IR_RECORD_TITLE=array-signoff-4
+# A sign-off run writes its ir output over the last one, so each run's maps are made before the next.
+IR_RECORD_PIXELS := 400
+IR_RECORD_TITLE ?= $(IR_RECORD_TAG)
+
+.PHONY: ir-record-maps
+ir-record-maps:
+	@if [ -z "$(IR_RECORD_RUN)" ] || [ -z "$(IR_RECORD_NAME)" ] || [ -z "$(IR_RECORD_TAG)" ]; then \
+	  echo "FAIL ir-record-maps: set IR_RECORD_RUN, IR_RECORD_NAME and IR_RECORD_TAG"; exit 1; fi
+	$(PYTHON) scripts/ir_map.py $(IR_RECORD_RUN)/ir/VDD.voltage.csv $(IR_RECORD_RUN)/ir/VSS.voltage.csv \
+	  --supply $(IR_SUPPLY_V) --title $(IR_RECORD_TITLE) --pixels $(IR_RECORD_PIXELS) \
+	  --out $(ANALYSIS_BUILD)/ir_record/$(IR_RECORD_TAG)
+	cp $(ANALYSIS_BUILD)/ir_record/$(IR_RECORD_TAG)/VDD.png $(PICTURE_DIR)/$(IR_RECORD_NAME)_vdd_$(IR_RECORD_TAG).png
+	cp $(ANALYSIS_BUILD)/ir_record/$(IR_RECORD_TAG)/VSS.png $(PICTURE_DIR)/$(IR_RECORD_NAME)_vss_$(IR_RECORD_TAG).png

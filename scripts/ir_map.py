@@ -84,7 +84,7 @@ def draw_text(image, text, x, y, scale=2):
     return x
 
 
-def write_png(path, image):
+def write_png(path, image, comment=""):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
@@ -92,8 +92,9 @@ def write_png(path, image):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 
     header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    text = chunk(b"tEXt", b"Comment\x00" + comment.encode("latin-1")) if comment else b""
     with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
+        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + text + chunk(b"IDAT", zlib.compress(raw, 9))
                      + chunk(b"IEND", b""))
 
 
@@ -175,7 +176,7 @@ def main():
         draw_text(image, f"{x_high - x_low:.0f} x {y_high - y_low:.0f} um", margin, margin + caption + rows + 4)
 
         target = out / f"{net}.png"
-        write_png(target, image)
+        write_png(target, image, f"Drawn by scripts/ir_map.py from {path}")
         print(f"{net}: max drop {share[worst]:.3f}% ({millivolts:.3f} mV) at ({points[worst, 0]:g}, "
               f"{points[worst, 1]:g}) over {len(points)} pins, scale 0 to {top:.3f}%, {target}")
     return 0

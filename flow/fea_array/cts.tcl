@@ -624,10 +624,10 @@ puts [format "%d branch and leaf delay buffers, leaf means now %.1f ps apart at 
 
 # boundary balance
 # The boundary registers of each tile should be clocked with the tile's flops. While the boundary
-# registers of any region come early, every region's register tree gets one more buffer just below
-# its root, so that the regions stay together. Then the gates of each region whose registers come
-# late get whole buffers ahead of them, until the mean boundary skew of the column's two tiles over
-# both corners lies within half a buffer of zero.
+# registers of any region come early by more than half a buffer, every region's register tree gets
+# one more buffer just below its root, so that the regions stay together. Then the gates of each
+# region whose registers come late get buffers ahead of them, while that brings the mean boundary
+# skew of the column's two tiles over both corners nearer zero.
 estimate_parasitics -placement
 set skews [boundary_skews]
 puts "boundary skew before balance (registers after the tile's flops):"
@@ -651,6 +651,47 @@ for {set region 0} {$region < $region_count} {incr region} {
     }
   }
 }
+# A stage ahead of the gates is kept only if it brings the region's mean nearer zero, and then as
+# the buffer that brings it nearest, since one BUFx12 there moved a region by up to 40 ps.
+set trim_cells [concat [list $delay_cell] $::env(ARRAY_CLOCK_TRIM_BUFFERS)]
+proc trial_stage {pins name x y measure} {
+  global block trim_cells
+  set before [{*}$measure]
+  insert_buffer -load_pins $pins -buffer_cell [lindex $trim_cells 0] -location [list [um $x] [um $y]] \
+    -buffer_name $name -net_name $name
+  # insert_buffer adds a number to the name, so the buffer is found as the new driver of a load
+  set driver [driver_of [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]]
+  if {$driver eq "NULL" || ![string match $name* [[$driver getInst] getName]]} {
+    error "insert_buffer made no $name"
+  }
+  set inst [$driver getInst]
+  set best ""
+  foreach cell $trim_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set after [{*}$measure]
+    if {abs($after) < abs($before) && ($best eq "" || abs($after) < [lindex $best 1])} {
+      set best [list $cell $after]
+    }
+  }
+  if {$best eq ""} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  return 1
+}
 set tree_delays 0
 while {[tcl::mathfunc::min {*}[region_skews]] < -0.5 * $step_estimate && $tree_delays < 12} {
   incr tree_delays
@@ -668,12 +709,12 @@ for {set region 0} {$region < $region_count} {incr region} {
   set pins [dict get $region_gate_pins $region]
   lassign [dict get $region_gate_place $region] x y
   set count 0
-  while {[mean_skew [boundary_skews $names]] > 0.5 * $step_estimate && $count < 12} {
+  while {[mean_skew [boundary_skews $names]] > 0 && $count < 12} {
+    if {![trial_stage $pins clk_gate_delay_${region}_[expr {$count + 1}] $x $y \
+      [list apply {{names} {mean_skew [boundary_skews $names]}} $names]]} {
+      break
+    }
     incr count
-    set name clk_gate_delay_${region}_$count
-    insert_buffer -load_pins $pins -buffer_cell $delay_cell -location [list [um $x] [um $y]] \
-      -buffer_name $name -net_name $name
-    estimate_parasitics -placement
   }
   lappend gate_delays $count
 }

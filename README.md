@@ -8,7 +8,15 @@ ten feature words of 512 bits. The top (`fea_array`) holds the input stage,
 the broadcast and drain pipelines, eight program SRAMs, four feature SRAMs
 and a configuration ring on its own clock.
 
-![Routed top, run array-route-4: the spine with four program SRAM pairs, two feature SRAM pairs and the top cells, tiles above and below, under the M8 strap mesh; the feature pins run along the whole east edge](runs/images/fea_array_final.png)
+![Floorplan of the final layout of array-route-4](runs/images/fea_array_floorplan.png)
+
+*Final layout of array-route-4, 477.36 x 238.68 um, drawn from its DEF
+without wires (`make pictures`). The eight tiles stand above and below the
+spine, which holds the program SRAM pairs (P0 to P7) and the feature SRAM
+pairs (F0 to F3). The top's cells, shaded by placed area, lie along the
+spine and in the margins at both ends. The hit, ring, clock, reset and scan
+pins are on the west edge and the 545 feature pins along the whole east
+edge.*
 
 Both levels pass every check of the sign-off command (SIGNOFF PASS): the
 tile in its run on tile-route-2, the top in array-signoff-4 on the final
