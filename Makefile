@@ -61,8 +61,8 @@ clean-tile:
 # the hand-off views of both are written. Then the sign-off command runs on each level, every mode and every check, and the project's
 # own measurements run on the same databases. Every step runs even when an earlier one fails, and
 # the target fails at the end if any did; build/signoff/summary.rpt lists each step's outcome.
-SIGNOFF_STEPS := signoff-tile signoff-array slvt-final idle-power flat-timing ir-maps scan-shift-tile \
-  scan-shift-array latency xcheck array-check handoff-check
+SIGNOFF_STEPS := signoff-tile signoff-array slvt-final idle-power idle-power-gate flat-timing ir-maps \
+  scan-shift-tile scan-shift-array latency xcheck array-check handoff-check
 # the scan shift runs take the final netlists, with their hold buffers, and the stitched chains
 SIGNOFF_FINAL_NETLISTS := SCAN_TILE_NETLIST=$(TILE_BUILD)/final/fea_tile.v SCAN_ARRAY_NETLIST=$(ARRAY_BUILD)/final/fea_array.v
 .PHONY: signoff signoff-build signoff-tile signoff-array

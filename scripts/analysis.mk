@@ -21,6 +21,13 @@ IDLE_POWER_LIMIT_PCT := 15
 IDLE_POWER_MODELS := rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_64x256.sv
 IDLE_POWER_CELL_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# idle power from a gate-level run
+# The final netlists of both levels run the stream test in Verilator, and the timer reads each
+# window's activity as SAIF with the final parasitics. IDLE_POWER_GATE_FLAGS passes options to the
+# script, such as --evaluate to judge the logs of the last run again.
+IDLE_POWER_GATE_BUILD := $(ANALYSIS_BUILD)/gate_power
+IDLE_POWER_GATE_FLAGS ?=
+
 # flat timing
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
@@ -32,7 +39,7 @@ IR_RUNS ?= build/signoff/fea_tile build/signoff/fea_array
 IR_SUPPLY_V := 0.7
 IR_SCALE_PCT ?=
 
-.PHONY: idle-power flat-timing ir-maps slvt-final
+.PHONY: idle-power idle-power-gate flat-timing ir-maps slvt-final
 
 idle-power:
 	@mkdir -p $(ANALYSIS_BUILD)
@@ -41,6 +48,14 @@ idle-power:
 	  --tile-netlist $(TILE_NETLIST) --tile-spef $(TILE_SPEF) $(addprefix --lib ,$(LIBS_TT) $(ARRAY_SRAM_LIBS)) \
 	  --limit $(IDLE_POWER_LIMIT_PCT) --stage $(ANALYSIS_STAGE) --build $(ANALYSIS_BUILD)/idle_power \
 	  | tee $(ANALYSIS_BUILD)/idle_power.rpt
+
+idle-power-gate:
+	@mkdir -p $(IDLE_POWER_GATE_BUILD)
+	set -o pipefail; $(PYTHON) scripts/idle_power_gate.py $(addprefix --model ,$(IDLE_POWER_MODELS)) \
+	  --top-netlist $(ARRAY_NETLIST) --top-spef $(ARRAY_SPEF) --tile-netlist $(TILE_NETLIST) --tile-spef $(TILE_SPEF) \
+	  $(addprefix --lib ,$(LIBS_TT)) $(addprefix --macro-lib ,$(ARRAY_SRAM_LIBS)) --limit $(IDLE_POWER_LIMIT_PCT) \
+	  --stage $(ANALYSIS_STAGE) --threads $(THREADS) --build $(IDLE_POWER_GATE_BUILD) $(IDLE_POWER_GATE_FLAGS) \
+	  | tee $(IDLE_POWER_GATE_BUILD)/idle_power.rpt
 
 flat-timing:
 	@mkdir -p $(ANALYSIS_BUILD)

@@ -12,13 +12,56 @@ tile_chains=${SCAN_TILE_CHAINS:-build/fea_tile/scan/chains.tsv}
 array_netlist=${SCAN_ARRAY_NETLIST:-build/fea_array/scan/fea_array.v}
 array_chains=${SCAN_ARRAY_CHAINS:-build/fea_array/scan/chains.tsv}
 tiles=${SCAN_ARRAY_TILES:-netlist}
+threads=${THREADS:-3}
 
 fail() {
   echo "FAIL $*"
   exit 1
 }
 
-for tool in verilator yosys awk; do
+# stops
+# A signal to this script ends the running step and is written to the step's log and the output,
+# so that a build stopped from outside is never left without a line saying why.
+step=setup
+step_log=/dev/null
+child=
+stopped() {
+  trap - TERM INT HUP
+  [[ -z $child ]] || kill -TERM "$child" 2>/dev/null || true
+  echo "stopped by signal $1" >>"$step_log"
+  fail "$step stopped by signal $1"
+}
+trap 'stopped TERM' TERM
+trap 'stopped INT' INT
+trap 'stopped HUP' HUP
+
+explain() {
+  case $1 in
+    0) echo "exit status 0" ;;
+    124) echo "timed out after $2 s" ;;
+    12[5-7]) echo "timeout could not run it, status $1" ;;
+    *) if (($1 > 128)); then echo "killed by signal $(kill -l $(($1 - 128)))"; else echo "exit status $1"; fi ;;
+  esac
+}
+
+# run_step NAME LOG SECONDS COMMAND...
+# The command runs in the background so that a signal is handled at once, not when it ends.
+run_step() {
+  step=$1
+  step_log=$2
+  local limit=$3
+  shift 3
+  local start=$SECONDS
+  timeout "$limit" "$@" >"$step_log" 2>&1 &
+  child=$!
+  status=0
+  wait "$child" || status=$?
+  child=
+  seconds=$((SECONDS - start))
+  echo "$step: $(explain $status "$limit") after $seconds s" >>"$step_log"
+}
+
+for tool in verilator yosys awk python3; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 
@@ -90,6 +133,19 @@ for ((chain = 0; chain < chains; chain++)); do
 done
 (( ${#length[@]} == chains )) || fail "the chain files hold ${#length[@]} chains, $chains expected"
 
+# chain files against the netlists
+# The shift only measures lengths, so the order of every chain file is traced in its netlist first.
+step=chains
+if [[ $level == tile || $tiles == netlist ]]; then
+  python3 tests/scan/check_chains.py --netlist "$tile_netlist" --chains "$tile_chains" >"$build/chains.log" 2>&1 \
+    || { cat "$build/chains.log"; fail "$tile_chains does not match $tile_netlist"; }
+fi
+if [[ $level == array ]]; then
+  python3 tests/scan/check_chains.py --netlist "$array_netlist" --chains "$array_chains" >>"$build/chains.log" 2>&1 \
+    || { cat "$build/chains.log"; fail "$array_chains does not match $array_netlist"; }
+fi
+grep -v '^chain ' "$build/chains.log"
+
 # cell models
 # The kit's Verilog models are RVT only, so every flavour is modelled from its Liberty functions.
 # Yosys cannot read the clock gate's state table, which scan_clock_gate models instead.
@@ -132,18 +188,22 @@ if [[ $level == array && $tiles == model ]]; then
 fi
 
 # build
-# With the tile netlist in all eight tiles, Verilator takes about 20 minutes.
-if ! timeout 3600 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module scan_tb -Mdir "$build/obj" +define+CHAINS=$chains "${defines[@]}" \
-    tests/scan/scan.vlt "${sources[@]}" tests/scan/scan_tb.sv >"$build/build.log" 2>&1; then
+# With the tile netlist in all eight tiles, Verilator takes about 15 minutes on three threads.
+run_step build "$build/build.log" 3600 verilator --binary --timing -j "$threads" --build-jobs "$threads" \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module scan_tb -Mdir "$build/obj" +define+CHAINS=$chains "${defines[@]}" \
+  tests/scan/scan.vlt "${sources[@]}" tests/scan/scan_tb.sv
+if ((status)); then
   tail -20 "$build/build.log"
-  fail "verilator build, see $build/build.log"
+  fail "verilator build $(explain $status 3600) after $seconds s, see $build/build.log"
 fi
+[[ -x $build/obj/Vscan_tb ]] || fail "verilator build ended with status 0 but made no $build/obj/Vscan_tb"
+echo "build: $seconds s"
 
 # run
-status=0
-timeout 600 "$build/obj/Vscan_tb" "${plusargs[@]}" >"$build/run.log" 2>&1 || status=$?
+run_step run "$build/run.log" 600 "$build/obj/Vscan_tb" "${plusargs[@]}"
 grep -E '^(chain|FAIL|SCAN)' "$build/run.log" || true
-[[ $status -eq 0 ]] || fail "simulation exit status $status, see $build/run.log"
+((status == 0)) || fail "simulation $(explain $status 600), see $build/run.log"
 [[ $(grep -c ' ok$' "$build/run.log") -eq $chains ]] || fail "not every chain shifted correctly"
-[[ $(grep -v '^- ' "$build/run.log" | tail -1) == "SCAN PASS" ]] || fail "run did not end with SCAN PASS"
+[[ $(grep -v '^- \|^run: ' "$build/run.log" | tail -1) == "SCAN PASS" ]] || fail "run did not end with SCAN PASS"
+echo "run: $seconds s"
