@@ -189,6 +189,16 @@ table.
      - 0
      - 0
      - 87,124 with SRAMs
+   * - tile-route-3
+     - aca4282
+     - ``fea_tile``
+     - GDS, views, sign-off
+     - +32.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,082
 
 Records
 -------
@@ -213,3 +223,8 @@ Records
    array_route_4
    array_signoff_3
    array_signoff_4
+   array_handoff
+   scan_shift_final
+   gate_power
+   tile_route_3
+   ir_record
