@@ -246,3 +246,96 @@ Faults found in unit design
        requires a sender to repeat a read answered busy before it reads
        another address.
      - ``ring_burst``, reads among the writes, each repeated until done
+
+Review of the changed clock structure
+-------------------------------------
+
+The clocking sections of the specification were reviewed against the
+requirements after the tile's gates were split by place and the top's tile
+gates were moved onto the regional roots. The review read the requirements
+and the specification alone. Findings whose check has not yet run on the
+layout of ``array-route-5`` are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 34 8 24 12
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The extra hold margin across a tile edge is smaller than the view's
+       error
+     - The tile's view read a boundary input up to 31 ps better than the
+       tile's netlist on ``tile-route-2``, and the top repairs those paths
+       with 10 ps more margin, so a path can be short by up to 21 ps flat.
+     - High
+     - Set the margin from the gap measured on the current views at SS and
+       FF, and repair the rest from flat timing. Open.
+     - Flat timing, hold on every path through the tile ports
+   * - C2
+     - The boundary skew budget is mostly spent by derate
+     - Nothing below the regional root is shared. A balanced pair at
+       latency L below it shows 0.1 L of skew with 5% derate, 20 to 25 ps at
+       SS for the tile's 175 ps plus its gate.
+     - High
+     - Cut the latency below the regional root, for example one buffer
+       shared by a column's gates and its boundary registers. The budget is
+       kept as specified. Open.
+     - Flat timing, boundary skew at SS and FF
+   * - C3
+     - Gates taken as sinks could leave their registers a gate delay late
+     - A gate's clock pin balanced against the free registers' pins puts
+       its registers later by the gate's delay.
+     - Medium
+     - The builder keeps the gates on a tree of their own and balances it
+       against the registers' tree. On the placement estimate of the tile the
+       gated registers came at 189.9 ps mean at SS and the free ones at
+       187.7 ps.
+     - ``scripts/clock_summary.py``, tile sign-off hold at SS and FF
+   * - C4
+     - Regions are balanced with each other only through the leaves
+     - Paths from the spine registers to the column registers, from the
+       drain columns to the collector and from the reset synchronizer to
+       the eight tile reset copies cross regions, and share the clock only
+       down to a half or centre buffer.
+     - Medium
+     - The leaf balance of the tree stage brings every leaf of the die to
+       one target, and global routing and the ECO balance the halves. A
+       budget between regions is not stated. Open.
+     - Sign-off skew at the port registers, flat hold at FF
+   * - C5
+     - A split gate's enable drives many copies
+     - An enable of 480 registers drives 30 copies across the tile, and
+       must meet the latch setup at each.
+     - Medium
+     - Repair after the tree times the enables of the copies.
+     - Tile sign-off slack (passed in ``tile-signoff-3``), equivalence
+   * - C6
+     - A copy without the test enable would break the shift
+     - A copy whose ``SE`` were left unconnected would hold its registers
+       in shift with a low enable.
+     - Medium
+     - ``flow/common/gate_split.tcl`` connects ``CLK``, ``ENA`` and ``SE``
+       of every copy to the original's nets.
+     - Sign-off equivalence (passed in ``tile-signoff-3``), scan shift on
+       the final netlists
+   * - C7
+     - A region's mean skew does not bound a path
+     - A tile late by d shows +d on its inward paths and -d on its drain
+       paths, so the mean over both hides half of d.
+     - Medium
+     - Balance on the worst path of each direction, and keep a step only
+       where both corners improve. Open.
+     - Flat timing, skew by tile and direction at SS and FF
+   * - C8
+     - The SRAM clock advance shrinks at FF
+     - The 70 ps advance at SS is about 35 ps at FF, while the SRAM's 50 ps
+       hold does not shrink.
+     - Low
+     - Hold at FF is repaired with the SRAM's extra margin at global
+       routing. Unchanged by this structure.
+     - Sign-off hold at FF on every SRAM pin

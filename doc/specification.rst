@@ -658,16 +658,32 @@ free tree only coarsely. With inferred gates the top's leaves spread by over
 arrival (run record "Top clock tree"). The test enable of every gate is
 ``scan_en``.
 
-The register tree hangs below a buffer at the die centre, which drives one
-trunk buffer for each half of the die, and each of those the roots of two
+Inside the tile, each inferred gate is split by place before the tree is
+built, so that a copy drives at most 16 registers within 25 um and stands at
+their centre, and every copy is an ICGx4. Only ``clk`` gets a tree, with the
+gates among its sinks, so a gate drives its registers directly and takes the
+place of a leaf buffer. With one gate for each enable, a gate's registers
+spread over most of the tile, the builder hung a subtree below every gate and
+delayed the free registers to match, and the flops lay 190 to 237 ps behind
+the pin at SS (run record "Tile clock tree with split gates").
+
+The top's register tree hangs below a buffer at the die centre, which drives
+one trunk buffer for each half of the die, and each of those the roots of two
 regions: the die is cut into four regions of equal width, and each region's
 registers get a tree of their own from a root at their centroid. With one
 tree for the whole die, the east end was fed through leaf nets of over 120 um
 and came 70 to 110 ps after the west end once extracted, although the tree
 had balanced it on the placement estimate (run record "Top routed clean of
-the core"). Global routing balances the two halves of both trunks by whole
-buffers on its own estimate, and the ECO does so again on the extracted wires
-(run record "Top with regional clock roots").
+the core"). Each tile column lies in one region, and the regional root drives
+the column's two tile gates beside the region's register tree. A tile's
+flops and the boundary registers around it therefore share the clock path
+from the port to the regional root, and the derate on that path cancels in
+the timing of every boundary path. With the gates on a trunk of their own
+from the port, the two paths parted at the port and flat timing counted the
+derate on about 600 ps of each (run record "Top with the tile gates on the
+regional roots"). Global routing balances the trunk's two halves by whole
+buffers on its own estimate, and the ECO does so again on the extracted
+wires (run record "Top with regional clock roots").
 
 Each SRAM clock pin has a buffer of its own, fed from the register tree at
 the level that clocks the SRAM about 70 ps ahead of the registers near it.
@@ -678,11 +694,13 @@ and costs the read paths nothing.
 Tile clock latency
 ~~~~~~~~~~~~~~~~~~
 
-The tile's flops lie one gate and one tile tree behind the trunk, about 150
-to 250 ps at SS and 75 to 120 ps at FF. The tile's timing view carries this
-latency on its pins, with no driving cell on its clock. The top balances its
-boundary registers against it, by a later tap for the registers or an earlier
-tap for the tile gates.
+The tile's flops lie one gate and one tile tree behind the regional root,
+about 150 to 250 ps at SS and 75 to 120 ps at FF. The tile's timing view
+carries this latency on its pins, with no driving cell on its clock. The top
+balances its boundary registers against it: while the boundary registers of
+any region come early, every region's register tree gets one more buffer
+below its root, and then a buffer ahead of a region's gates is kept where it
+brings the region's mean boundary skew nearer zero.
 
 .. list-table::
    :header-rows: 1
@@ -700,8 +718,12 @@ tap for the tile gates.
      - ``rst_n``
      - 30 ps either way, every corner
 
-Hold on these paths is repaired in the top. The budget is confirmed by flat
-timing at SS and FF across every tile boundary.
+Hold on these paths is repaired in the top, with 10 ps more margin than
+elsewhere, since the tile's view leaves out the derate and reads them up to
+31 ps better than the tile's netlist. The budget is confirmed by flat timing
+at SS and FF across every tile boundary, where the skew of a path is the
+difference of its capture and launch clock arrivals with the reconvergence
+credit of their common path.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
