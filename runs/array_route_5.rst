@@ -99,4 +99,68 @@ out again::
      - ``feat_ready`` to ``lane_select``, whose capture clock comes 32 ps before the reference register's
 
 The detailed router needed seven passes (10,786, 1,181, 527, 22, 6, 6 and
-0 violations) in 91 minutes, on a machine shared with other runs.
+0 violations) in 91 minutes, on a machine shared with other runs. The hold
+ECO found the trunk's halves within 3.3 ps on the extracted wires and left
+them, upsized one driver and put 172 hold buffers ahead of 171 endpoints;
+its router ended clean after five passes (327, 50, 53, 3 and 0) in 69
+minutes. The setup ECO then read -18.4 ps at SS and changed 14 cells within
+their footprints, for +16.6 ps.
+
+Final timing of the top with the tiles' views, extracted (``make
+array-final-report``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - ``func`` SS
+     - +16.6
+     - +25.4
+   * - ``func`` FF
+     - +143.6
+     - +14.9
+   * - ``shift`` SS
+     - +685.3
+     - +25.4
+   * - ``shift`` FF
+     - +809.8
+     - +14.9
+
+Clock figures of the top's own registers on ``clk`` (``scripts/clock_summary.py``
+on the final layouts, arrival without derate; power at the default switching
+activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``array-route-4``
+     - ``array-route-5``
+   * - Insertion at SS, mean and range (ps)
+     - 576.6, 548.1 to 621.4
+     - 573.6, 543.1 to 614.5
+   * - Insertion at TT, mean (ps)
+     - 445.9
+     - 447.7
+   * - Clock buffers
+     - 1,857
+     - 2,150
+   * - Hold buffers
+     - 2,669
+     - 3,483
+   * - Clock power at TT (mW), share of the top's cells
+     - 14.5, 13.6%
+     - 16.5, 15.0%
+   * - Cells, SLVT share
+     - 31,805, 1.1%
+     - 32,979, 1.3%
+
+The top's insertion did not fall. Its registers still wait for the slowest
+leaf of the regional trees, and the leaf balance took 1,317 delay buffers
+where it took 1,080. The tiles' flops came 40 ps earlier, so the gates no
+longer needed a trunk of their own, but the register side kept its length.
+The hold buffers rose with the 15 ps margin and the 10 ps more across the
+tile edges. The eight tiles' clock power fell by 11.6 mW at TT and the top's
+rose by 2.0 mW.
