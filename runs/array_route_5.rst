@@ -164,3 +164,45 @@ longer needed a trunk of their own, but the register side kept its length.
 The hold buffers rose with the 15 ps margin and the 10 ps more across the
 tile edges. The eight tiles' clock power fell by 11.6 mW at TT and the top's
 rose by 2.0 mW.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists and parasitics of both levels,
+with the reconvergence credit counted in the boundary skew. The functional
+sessions at SS and FF ended in 2 minutes, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``array-route-4`` with ``tile-route-2``
+     - ``array-route-5`` with ``tile-route-3``
+   * - Setup, ``func`` SS
+     - -0.1
+     - +7.1
+   * - Hold, ``func`` FF
+     - +4.6
+     - +8.7
+   * - Worst boundary skew, SS
+     - 89.9 (no common path)
+     - 61.2 (36.2 ps of credit)
+   * - Worst boundary skew, FF
+     - 59.8
+     - 57.7 (21.2 ps of credit)
+
+The worst skews lie on the drain paths, from a tile's ``drain_valid`` and
+``drain_data`` registers to the column registers, which the balance of the
+tree stage does not see apart from the inward paths of the same tile (design
+review finding C7)::
+
+    skew -61.2 crpr 36.2 slack 293.0 u_tile_3/drain_valid$_SDFF_PN0_ -> u_drain.column_data[3][127]$_DFFE_PP_
+    skew 57.7 crpr -21.2 slack 20.8 u_tile_0/drain_data[36]$_DFF_P_ -> u_drain.column_data[0][36]$_DFFE_PP_
+
+Boundary skew still fails its 30 ps, and setup and hold stay under the
+10 ps margin. The shift sessions had not ended after 35 minutes: with 1,568
+clock gates in the tiles, where there were 400, they printed the timer's
+warning on every gate whose test enable the script releases, and their logs
+reached 5.6 MB.
+
+Not checked here: the sign-off command's checks, which have their own run.

@@ -92,3 +92,13 @@ Not run: the top with ``SCAN_ARRAY_TILES=model``, capture in shift mode,
 and shift at speed (the run has no delays). The ``signoff`` target's loop
 was not run, and these runs replace its two scan steps only for this
 record.
+
+Layouts of array-route-5 and tile-route-3
+-----------------------------------------
+
+The same targets on the final netlists of ``array-route-5`` and
+``tile-route-3``, with the tile's gates split by place, passed through every
+chain: the tile's two chains of 2,478 and 2,477 flops (build 93 s), and all
+22 chains of the top with the tile netlist in all eight tiles (build
+1,628 s on two threads beside other runs). The chain trace found both chain
+files right for these netlists.

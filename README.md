@@ -8,9 +8,9 @@ ten feature words of 512 bits. The top (`fea_array`) holds the input stage,
 the broadcast and drain pipelines, eight program SRAMs, four feature SRAMs
 and a configuration ring on its own clock.
 
-![Floorplan of the final layout of array-route-4](runs/images/fea_array_floorplan.png)
+![Floorplan of the final layout of array-route-5](runs/images/fea_array_floorplan.png)
 
-*Final layout of array-route-4, 477.36 x 238.68 um, drawn from its DEF
+*Final layout of array-route-5, 477.36 x 238.68 um, drawn from its DEF
 without wires (`make pictures`). The eight tiles stand above and below the
 spine, which holds the program SRAM pairs (P0 to P7) and the feature SRAM
 pairs (F0 to F3). The top's cells, shaded by placed area, lie along the
@@ -22,10 +22,11 @@ The block is not signed off yet. It is signed off when one `make signoff`
 from a clean checkout gives SIGNOFF PASS at both levels and every project
 script passes, and that run has not been made. The tile of this commit
 passes the sign-off command (tile-signoff-3 on tile-route-3, run record
-"Tile clock tree with split gates"). The top was rebuilt on it with a new
-clock trunk in array-route-5, whose state is given under Open items. The
-top last passed the sign-off command in array-signoff-4, on array-route-4
-with the tile of tile-route-2. signoff/pending lists every open item with
+"Tile clock tree with split gates"). The top was rebuilt on it with its tile
+gates on the regional roots of its clock trunk in array-route-5 (run record
+"Top with the tile gates on the regional roots"), and its own timing now
+holds 10 ps of margin. The top last passed the sign-off command in
+array-signoff-4, on array-route-4 with the tile of tile-route-2. signoff/pending lists every open item with
 its figure.
 
 ## RTL freeze
@@ -43,7 +44,7 @@ from a report, a review or a failing test, written in its commit.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +32.4 ps setup at SS, +8.1 ps hold at FF (short of the margin), routed and extracted; sign-off slack passes | tile-route-3, tile-signoff-3 | aca4282 |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF | +4.2 ps setup and +19.6 ps hold at SS, +8.9 ps hold at FF, routed and extracted; sign-off slack passes (36 of 36) | array-route-4 with its setup ECO, array-signoff-4 | 40a34be |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +16.6 ps setup at SS, +14.9 ps hold at FF with the tiles' views, routed and extracted; flat +7.1 ps setup and +8.7 ps hold (short of the margin) | array-route-5, `make array-final-report`, `make flat-timing` | b446a47 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
@@ -56,8 +57,8 @@ from a report, a review or a failing test, written in its commit.
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
 | Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.62% (VDD) and 1.41% (VSS) at 226.5 mW | tile-signoff-3, array-signoff-4, runs/ir_record.rst | aca4282, 40a34be |
 | Idle power | at most 15% of full load | 15.92%, fails (22.17 mW idle against 139.25 mW sustained, standard cells, gate-level activity); the RTL-activity estimate reads 12.60% | `make idle-power-gate` and `make idle-power` on array-route-4 and tile-route-2 | 3359b1f |
-| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-4 and tile-route-2 | 3359b1f |
-| Boundary skew | 30 ps at every tile boundary | 89.9 ps, fails | `make flat-timing` on array-route-4 and tile-route-2 | 58b0089 |
+| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-5 and tile-route-3 | 3359b1f |
+| Boundary skew | 30 ps at every tile boundary | 61.2 ps at SS and 57.7 ps at FF, fails (89.9 ps on array-route-4) | `make flat-timing` on array-route-5 and tile-route-3, functional mode | b446a47 |
 
 The tile draws 14.68 mW at TT over the virus run's sustained window, by the
 sign-off's power check on the extracted final netlist (tile-signoff-3).
@@ -80,7 +81,8 @@ exact bound.
 
 - `make signoff` has not been run from a clean checkout end to end, so the
   block is not signed off. Its steps ran one by one on the build folders of
-  tile-route-3 and array-route-5.
+  tile-route-3 and array-route-5; the gate-level idle power was not
+  repeated on them.
 - The tile's tree was redesigned (run record "Tile clock tree with split
   gates"): its clock gates are split by place so that each drives at most 16
   registers within 25 um, and only `clk` gets a tree. At SS the registers
@@ -93,16 +95,21 @@ exact bound.
   five M1 spacing markers on the clock root net after four router passes,
   and it is not in the flow.
 - The top's tile gates now hang on the regional roots of its register
-  trunk, in place of a trunk of their own from the port, and the trims
-  ahead of the gates are kept only where they bring a region's boundary
-  skew nearer zero. array-route-5 is the first top built so; see its run
-  record "Top with the tile gates on the regional roots".
-- Flat timing fails on array-route-4 with tile-route-2: setup -0.1 ps at
-  SS, hold +4.6 ps at FF and boundary skew up to 89.9 ps against 30 ps. The
-  skew came from the tile gates and the top's registers parting at the
-  port, so that the 5% derate counted on some 600 ps of clock path on each
-  side. The flat timing script now counts the reconvergence credit of a
-  common clock path in the boundary skew.
+  trunk, in place of a trunk of their own from the port (array-route-5).
+  The top with the tiles' views reads +16.6 ps setup at SS and +14.9 ps
+  hold at FF. Its own insertion did not fall (573.6 ps at SS), its clock
+  buffers rose from 1,857 to 2,150 and its hold buffers from 2,669 to 3,483.
+- Flat timing still fails. On array-route-5 with tile-route-3, in the
+  functional mode, setup is +7.1 ps at SS (-0.1 on array-route-4), hold
+  +8.7 ps at FF (+4.6) and boundary skew up to 61.2 ps at SS and 57.7 ps at
+  FF (89.9), against 30 ps. The common clock path now gives 36 ps of
+  reconvergence credit at SS, which the script counts. The worst skews lie on
+  the drain paths, which the balance by mean does not see apart from the
+  inward paths (design review, findings C2 and C7). The shift sessions had
+  not ended after 35 minutes, slowed by a warning on each of the 1,568
+  released clock gates of the tiles.
+- The design review's table of the changed clock structure lists eight
+  findings, four of them open (C1, C2, C4, C7).
 - Margins: the specification asks for 10 ps of setup and hold slack at both
   levels. Repair and both ECOs of the top now aim at 15 ps, and paths
   across a tile edge get 10 ps more hold margin, because the tile's view
@@ -117,8 +124,9 @@ exact bound.
   the 15% limit, on array-route-4 and tile-route-2; the clock network is
   64% of the idle power. It has not been measured on the new trees. The run
   has no delays and counts no glitch power, so full load is underestimated.
-- The scan shift passes through all 22 chains of array-route-4's and
-  tile-route-2's final netlists. What stopped the earlier build of the top
+- The scan shift passes through all 22 chains of the final netlists of
+  array-route-5 and tile-route-3, as it did on array-route-4 and
+  tile-route-2. What stopped the earlier build of the top
   was not found; the run script now reports a stopped step (run record
   "Scan shift on the final netlists").
 - The top's clock tree still balances its leaves with whole delay buffers
