@@ -101,6 +101,15 @@ the first IR analysis and have no IR figures.
      - 1.41% (9.85 mV)
      - 2.41%
      - 2.16%
+   * - 8
+     - Tile gates on the regional roots, 2,150 clock buffers, on the tile of
+       ``tile-route-3``
+     - ``array-route-5``, b446a47, ``array-signoff-5``
+     - 218.3 mW
+     - 1.64% (11.47 mV)
+     - 1.30% (9.14 mV)
+     - 2.49%
+     - 2.04%
 
 Timing after each change, worst setup and hold slack in ps on the extracted
 layout. The sources are the sign-off's slack items for rows 1 and 6 and the
@@ -149,6 +158,11 @@ flow's final timing reports, as the run records give them, for the others.
      - +326.6 / +8.1
      - +3,907.2 / +24.5
      - +4,227.0 / +8.1
+   * - 8
+     - +16.6 / +25.4
+     - +143.6 / +14.9
+     - +685.3 / +25.4
+     - +809.8 / +14.9
 
 The maps are drawn by ``scripts/ir_map.py`` from a run's ir output, each on
 its own colour scale from zero to its worst drop. A sign-off run writes its
@@ -352,6 +366,36 @@ sign-off's slack items at SS (+32.4 ps setup) and FF (+8.1 ps hold).
    * - VSS
      - .. image:: images/fea_tile_ir_vss_signoff.png
      - .. image:: images/fea_tile_ir_vss_signoff_3.png
+
+8. Tile gates on the regional roots
+----------------------------------
+
+``array-route-5`` hangs the tile gates on the regional roots of the top's
+register trunk and is built on the tile of ``tile-route-3`` (run record "Top
+with the tile gates on the regional roots"). The top's clock buffers rose
+from 1,857 to 2,150 and its hold buffers from 2,669 to 3,483. The grid was
+unchanged. ``array-signoff-5``::
+
+    VDD 1.64 % (11.47 mV) at (57.888, 117.45)
+    VSS 1.30 % (9.14 mV) at (292.356, 194.913)
+
+Both peaks stand where they stood in ``array-signoff-4``. With the tile's
+drop of ``tile-route-3`` the rails come to 2.49% and 2.04% at 1.25 times
+virus power, against 3%. The timing row gives the top's final reports with
+the tiles' views (``make array-final-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Before, ``array-signoff-4``
+     - After, ``array-signoff-5``
+   * - VDD
+     - .. image:: images/fea_array_ir_vdd_signoff_4.png
+     - .. image:: images/fea_array_ir_vdd_signoff_5.png
+   * - VSS
+     - .. image:: images/fea_array_ir_vss_signoff_4.png
+     - .. image:: images/fea_array_ir_vss_signoff_5.png
 
 Maps not rendered
 -----------------

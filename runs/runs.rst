@@ -199,6 +199,16 @@ table.
      - 0
      - 0
      - 5,082
+   * - array-route-5
+     - b446a47
+     - ``fea_array``
+     - GDS, sign-off
+     - +16.6
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 87,257 with SRAMs
 
 Records
 -------
@@ -227,4 +237,6 @@ Records
    scan_shift_final
    gate_power
    tile_route_3
+   array_route_5
+   array_signoff_5
    ir_record

@@ -24,10 +24,10 @@ script passes, and that run has not been made. The tile of this commit
 passes the sign-off command (tile-signoff-3 on tile-route-3, run record
 "Tile clock tree with split gates"). The top was rebuilt on it with its tile
 gates on the regional roots of its clock trunk in array-route-5 (run record
-"Top with the tile gates on the regional roots"), and its own timing now
-holds 10 ps of margin. The top last passed the sign-off command in
-array-signoff-4, on array-route-4 with the tile of tile-route-2. signoff/pending lists every open item with
-its figure.
+"Top with the tile gates on the regional roots"), and passes the sign-off
+command with 10 ps of margin (array-signoff-5, run record "Top sign-off,
+fifth run"). Flat timing of both levels still fails, and
+signoff/pending lists every open item with its figure.
 
 ## RTL freeze
 
@@ -44,7 +44,7 @@ from a report, a review or a failing test, written in its commit.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +32.4 ps setup at SS, +8.1 ps hold at FF (short of the margin), routed and extracted; sign-off slack passes | tile-route-3, tile-signoff-3 | aca4282 |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +16.6 ps setup at SS, +14.9 ps hold at FF with the tiles' views, routed and extracted; flat +7.1 ps setup and +8.7 ps hold (short of the margin) | array-route-5, `make array-final-report`, `make flat-timing` | b446a47 |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +16.6 ps setup and +17.8 ps output setup at SS, +14.9 ps hold at FF, with the tiles' views; flat +7.1 ps setup and +8.7 ps hold (short of the margin) | array-route-5, array-signoff-5, `make flat-timing` | b446a47 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
@@ -55,7 +55,7 @@ from a report, a review or a failing test, written in its commit.
 | Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
-| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.62% (VDD) and 1.41% (VSS) at 226.5 mW | tile-signoff-3, array-signoff-4, runs/ir_record.rst | aca4282, 40a34be |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.64% (VDD) and 1.30% (VSS) at 218.3 mW; 2.49% and 2.04% at 1.25 x virus power | tile-signoff-3, array-signoff-5, runs/ir_record.rst | aca4282, b446a47 |
 | Idle power | at most 15% of full load | 15.92%, fails (22.17 mW idle against 139.25 mW sustained, standard cells, gate-level activity); the RTL-activity estimate reads 12.60% | `make idle-power-gate` and `make idle-power` on array-route-4 and tile-route-2 | 3359b1f |
 | Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-5 and tile-route-3 | 3359b1f |
 | Boundary skew | 30 ps at every tile boundary | 61.2 ps at SS and 57.7 ps at FF, fails (89.9 ps on array-route-4) | `make flat-timing` on array-route-5 and tile-route-3, functional mode | b446a47 |
@@ -96,8 +96,8 @@ exact bound.
   and it is not in the flow.
 - The top's tile gates now hang on the regional roots of its register
   trunk, in place of a trunk of their own from the port (array-route-5).
-  The top with the tiles' views reads +16.6 ps setup at SS and +14.9 ps
-  hold at FF. Its own insertion did not fall (573.6 ps at SS), its clock
+  array-signoff-5 passes with +16.6 ps setup at SS, +14.9 ps hold at FF and
+  29.5 ps of port register skew (limit 46.9 ps). Its own insertion did not fall (573.6 ps at SS), its clock
   buffers rose from 1,857 to 2,150 and its hold buffers from 2,669 to 3,483.
 - Flat timing still fails. On array-route-5 with tile-route-3, in the
   functional mode, setup is +7.1 ps at SS (-0.1 on array-route-4), hold
