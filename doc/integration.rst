@@ -9,12 +9,18 @@ east edge and receives query programs over the configuration ring. The port
 behaviour is defined in the Interface document and the design in the
 Clevedon-FEA specification.
 
-The layout described here is the final layout of run ``array-route-4``
-(flow of commit 40a34be) with the routed tile of ``tile-route-2``. Both
-levels pass every check of the sign-off command: the top in
-``array-signoff-4`` (run record "Top sign-off, fourth run") and the tile in
-its own run (run record "Tile sign-off"). Every figure below names the run
-that made it.
+The figures below come from the final layout of run ``array-route-4``
+(flow of commit 40a34be) with the routed tile of ``tile-route-2``, and each
+names the run that made it. The current layout is that of ``array-route-5``
+(commit b446a47) with the tile of ``tile-route-3`` (commit aca4282), whose
+clock trees differ and whose outline, pins, grid and constraints are the
+same. Both levels of it pass every check of the sign-off command
+(``tile-signoff-3`` and ``array-signoff-5``, run records "Tile clock tree
+with split gates" and "Top sign-off, fifth run"). There the top reads
++16.6 ps of setup slack and +17.8 ps of output setup slack at SS, +14.9 ps of
+hold slack at FF and 29.5 ps of port register skew at SS, draws 218.3 mW at
+virus power and drops 1.64% on VDD and 1.30% on VSS, and the tile draws
+14.68 mW and drops 0.35% and 0.32%.
 
 Outline and floorplan
 ---------------------
@@ -341,10 +347,11 @@ decoder should send the documents of one query together, since alternating
 queries on documents of 12 beats take up to 26 cycles a document.
 
 The top is signed off with the tiles' timing views. Flat timing of the whole
-array on the final netlists and parasitics (``make flat-timing``) reads
--0.1 ps of setup slack at SS against +4.2 ps with the views, +4.6 ps of hold
-at FF, and boundary skew up to 89.9 ps against the specification's 30 ps,
-with the worst hold across a tile boundary at +8.6 ps. A flat chip-level
+array on the final netlists and parasitics (``make flat-timing``) reads, on
+``array-route-5`` with ``tile-route-3`` in the functional mode, +7.1 ps of
+setup slack at SS against +16.6 ps with the views, +8.7 ps of hold at FF,
+and boundary skew up to 61.2 ps against the specification's 30 ps. On
+``array-route-4`` it read -0.1 ps, +4.6 ps and 89.9 ps. A flat chip-level
 analysis should expect the same.
 
 Scan
@@ -396,10 +403,11 @@ before the next edge. It must be low in functional mode.
 In ``array-signoff-4`` the shift mode has +684.8 ps of setup slack at SS
 and +809.4 ps at FF, and +19.6 ps of hold slack at SS and +8.9 ps at FF.
 The scan shift simulation passed through all 22 chains of the final
-netlists of ``array-route-3`` (``make scan-shift-array``) and
-through both chains of the tile's final netlist (``make scan-shift-tile``).
-On the final netlists of ``array-route-4`` its Verilator build stopped with
-exit status 2, and the run was not repeated.
+netlists of ``array-route-5`` and ``tile-route-3`` (``make scan-shift-array``,
+with the tile netlist in all eight tiles) and through both chains of the
+tile's final netlist (``make scan-shift-tile``), as it did on those of
+``array-route-4`` and ``tile-route-2`` (run record "Scan shift on the final
+netlists").
 
 Power and IR drop
 -----------------
@@ -520,9 +528,12 @@ stand and never rebuild them.
 The tile's folder holds the same views of ``fea_tile``. ``make
 handoff-check`` reads the SS view and the extracted netlist of the top
 under the hand-off constraints and compares their worst slack by port group
-within 5 ps. When these notes were written, ``make handoff`` had not yet
-been run on the final layouts, and the top reads the tile views that
-``tile-route-2`` wrote.
+within 5 ps. On ``array-route-4`` it failed: the model writer leaves out the
+derate and keeps one clock-to-output delay an arc, so the top's SS view
+reads up to 41 ps more setup slack and 177 ps more hold slack at its data
+ports than the extracted netlist (run record "Hand-off views of both
+levels"). Chip-level hold must be timed on the netlist, SPEF and plain
+constraints.
 
 Estimates and unchecked items
 -----------------------------
@@ -545,8 +556,11 @@ Estimates and unchecked items
 - IR drop is static. Dynamic drop and electromigration were not judged.
 - The PDK's extraction rules hold one model, so the slow and fast corners
   are timed with the same parasitics.
-- The flat timing of the whole array misses by 0.1 ps and exceeds the
-  boundary skew bound (Port timing).
+- The flat timing of the whole array exceeds the boundary skew bound, and
+  its setup and hold slack lie under the 10 ps margin: +7.1 ps and +8.7 ps
+  with up to 61.2 ps of boundary skew on ``array-route-5`` and
+  ``tile-route-3`` (run record "Top with the tile gates on the regional
+  roots").
 - ``make signoff`` has not been run from a clean checkout end to end. Its
-  steps were run one by one on the build folders of ``tile-route-2`` and
-  ``array-route-4``.
+  steps were run one by one on the build folders of ``tile-route-3`` and
+  ``array-route-5``.
