@@ -95,13 +95,19 @@ puts "clocks [expr {$::env(FLAT_PROPAGATED) ? "propagated" : "ideal"}]"
 # OpenSTA passes no rising edge through an ICG whose test enable is held at 1, which would leave
 # every register behind the tile gates untimed in scan shift. The test enable is set to 0 on those
 # gates alone, so that the clock passes as the enable allows and the timer traces it.
+# The pins are found first and set together, since every case setting makes the timer propagate
+# the constants again: set one at a time on the 1,576 gates of the split tiles, it took over an hour.
 set held [dict create]
+set released {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   set pin [get_pins [get_full_name $cell]/SE]
   if {[sta::pin_sim_logic_value $pin] eq "1"} {
-    set_case_analysis 0 $pin
+    lappend released $pin
     dict set held [get_full_name $pin] 1
   }
+}
+if {[llength $released]} {
+  set_case_analysis 0 $released
 }
 puts "test enable released at [dict size $held] clock gates"
 
