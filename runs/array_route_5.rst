@@ -200,9 +200,12 @@ review finding C7)::
     skew 57.7 crpr -21.2 slack 20.8 u_tile_0/drain_data[36]$_DFF_P_ -> u_drain.column_data[0][36]$_DFFE_PP_
 
 Boundary skew still fails its 30 ps, and setup and hold stay under the
-10 ps margin. The shift sessions had not ended after 35 minutes: with 1,568
-clock gates in the tiles, where there were 400, they printed the timer's
-warning on every gate whose test enable the script releases, and their logs
-reached 5.6 MB.
+10 ps margin. The shift sessions first ran into the script's one-hour
+time-out: the script released the test enable of each of the 1,576 clock
+gates with a case setting of its own, and each made the timer propagate the
+constants again. With one setting for all of them (commit 5f0a9d5) all four
+sessions ended in 20 minutes beside other runs, and shift mode reads +685.3
+ps of setup at SS, +8.7 ps of hold at FF and the same boundary skews as the
+functional mode.
 
 Not checked here: the sign-off command's checks, which have their own run.

@@ -58,7 +58,7 @@ from a report, a review or a failing test, written in its commit.
 | Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.64% (VDD) and 1.30% (VSS) at 218.3 mW; 2.49% and 2.04% at 1.25 x virus power | tile-signoff-3, array-signoff-5, runs/ir_record.rst | aca4282, b446a47 |
 | Idle power | at most 15% of full load | 15.92%, fails (22.17 mW idle against 139.25 mW sustained, standard cells, gate-level activity); the RTL-activity estimate reads 12.60% | `make idle-power-gate` and `make idle-power` on array-route-4 and tile-route-2 | 3359b1f |
 | Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-5 and tile-route-3 | 3359b1f |
-| Boundary skew | 30 ps at every tile boundary | 61.2 ps at SS and 57.7 ps at FF, fails (89.9 ps on array-route-4) | `make flat-timing` on array-route-5 and tile-route-3, functional mode | b446a47 |
+| Boundary skew | 30 ps at every tile boundary | 61.2 ps at SS and 57.7 ps at FF, fails (89.9 ps on array-route-4) | `make flat-timing` on array-route-5 and tile-route-3, both modes | b446a47, 5f0a9d5 |
 
 The tile draws 14.68 mW at TT over the virus run's sustained window, by the
 sign-off's power check on the extracted final netlist (tile-signoff-3).
@@ -105,9 +105,8 @@ exact bound.
   FF (89.9), against 30 ps. The common clock path now gives 36 ps of
   reconvergence credit at SS, which the script counts. The worst skews lie on
   the drain paths, which the balance by mean does not see apart from the
-  inward paths (design review, findings C2 and C7). The shift sessions had
-  not ended after 35 minutes, slowed by a warning on each of the 1,568
-  released clock gates of the tiles.
+  inward paths (design review, findings C2 and C7). Shift mode reads the
+  same hold and boundary skew.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - Margins: the specification asks for 10 ps of setup and hold slack at both
