@@ -57,14 +57,24 @@ clean-tile:
 	rm -rf $(TILE_BUILD)
 
 # sign-off of both levels from a clean checkout
-# Both levels are built to GDS, the tile first, since the top reads its routed views and GDS, and
-# the hand-off views of both are written. Then the sign-off command runs on each level, every mode and every check, and the project's
-# own measurements run on the same databases. Every step runs even when an earlier one fails, and
-# the target fails at the end if any did; build/signoff/summary.rpt lists each step's outcome.
-SIGNOFF_STEPS := signoff-tile signoff-array slvt-final idle-power idle-power-gate flat-timing ir-maps \
-  scan-shift-tile scan-shift-array latency xcheck array-check handoff-check
+# The tile is built to GDS with its routed views first, since the top reads them. The sign-off
+# command then runs on the tile while the top is built to GDS and the hand-off files of both levels
+# are written. Once the top is built, its sign-off and the project's own measurements run side by
+# side, SIGNOFF_JOBS steps at a time, on the same databases. Every step runs even when another
+# fails (make -k); a step whose inputs failed to build is listed as not run.
+# build/signoff/summary.rpt lists each step's outcome, and the target fails at the end if any step
+# failed or did not run.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_STEP_DIR := $(SIGNOFF_DIR)/steps
+SIGNOFF_JOBS ?= 4
+# the longest steps first, so that they start first
+SIGNOFF_STEPS := signoff-tile signoff-array idle-power-gate flat-timing scan-shift-array scan-shift-tile \
+  idle-power slvt-final ir-maps latency xcheck array-check handoff-check
+# steps that read the top's final database, netlist or hand-off files
+SIGNOFF_ARRAY_STEPS := $(filter-out signoff-tile scan-shift-tile latency xcheck,$(SIGNOFF_STEPS))
 # the scan shift runs take the final netlists, with their hold buffers, and the stitched chains
 SIGNOFF_FINAL_NETLISTS := SCAN_TILE_NETLIST=$(TILE_BUILD)/final/fea_tile.v SCAN_ARRAY_NETLIST=$(ARRAY_BUILD)/final/fea_array.v
+SIGNOFF_RESULTS := $(addprefix $(SIGNOFF_STEP_DIR)/,$(addsuffix .result,$(SIGNOFF_STEPS)))
 .PHONY: signoff signoff-build signoff-tile signoff-array
 signoff-build:
 	$(MAKE) tile
@@ -77,13 +87,36 @@ signoff-tile:
 signoff-array:
 	signoff run signoff/fea_array.toml -j $(THREADS)
 
-signoff: signoff-build
-	@mkdir -p build/signoff
-	@rm -f build/signoff/summary.rpt
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL_NETLISTS) > build/signoff/$$step.log 2>&1; then result=pass; \
-	  else result=FAIL; failed=1; fi; \
-	  echo "$$result $$step (log build/signoff/$$step.log)" | tee -a build/signoff/summary.rpt; \
+# the top's build, a step of its own: the top's steps wait for it
+$(SIGNOFF_STEP_DIR)/array.built:
+	@echo "building the top and the hand-off files (log $(SIGNOFF_DIR)/build-array.log)"
+	$(MAKE) --no-print-directory array-gds array-final-report handoff > $(SIGNOFF_DIR)/build-array.log 2>&1
+	@touch $@
+
+$(addprefix $(SIGNOFF_STEP_DIR)/,$(addsuffix .result,$(SIGNOFF_ARRAY_STEPS))): $(SIGNOFF_STEP_DIR)/array.built
+# the top's level check reads the tile's sign-off run, and the IR maps read the ir output of both
+$(SIGNOFF_STEP_DIR)/signoff-array.result: $(SIGNOFF_STEP_DIR)/signoff-tile.result
+$(SIGNOFF_STEP_DIR)/ir-maps.result: $(SIGNOFF_STEP_DIR)/signoff-tile.result $(SIGNOFF_STEP_DIR)/signoff-array.result
+
+$(SIGNOFF_RESULTS): $(SIGNOFF_STEP_DIR)/%.result:
+	@echo "start $* $$(date -u +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory $* $(SIGNOFF_FINAL_NETLISTS) > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	  then echo pass > $@; else echo FAIL > $@; fi
+	@echo "$$(cat $@) $* $$(date -u +%H:%M:%S)"
+
+signoff:
+	@rm -rf $(SIGNOFF_STEP_DIR) $(SIGNOFF_DIR)/summary.rpt
+	@mkdir -p $(SIGNOFF_STEP_DIR)
+	$(MAKE) tile
+	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RESULTS)
+	@failed=0; \
+	if [ -e $(SIGNOFF_STEP_DIR)/array.built ]; then echo "pass build of the top (log $(SIGNOFF_DIR)/build-array.log)"; \
+	else echo "FAIL build of the top (log $(SIGNOFF_DIR)/build-array.log)"; failed=1; fi | tee -a $(SIGNOFF_DIR)/summary.rpt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  result=$$(cat $(SIGNOFF_STEP_DIR)/$$step.result 2> /dev/null || echo "FAIL (not run)"); \
+	  case "$$result" in pass) ;; *) failed=1 ;; esac; \
+	  echo "$$result $$step (log $(SIGNOFF_DIR)/$$step.log)" | tee -a $(SIGNOFF_DIR)/summary.rpt; \
 	done; \
-	grep -h '^SIGNOFF' build/signoff/signoff-tile.log build/signoff/signoff-array.log | tee -a build/signoff/summary.rpt; \
+	grep -h '^SIGNOFF' $(SIGNOFF_DIR)/signoff-tile.log $(SIGNOFF_DIR)/signoff-array.log | tee -a $(SIGNOFF_DIR)/summary.rpt; \
+	[ -e $(SIGNOFF_STEP_DIR)/array.built ] || failed=1; \
 	exit $$failed

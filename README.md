@@ -164,15 +164,17 @@ Sign-off of both levels from a clean checkout:
 
     make signoff THREADS=8
 
-It builds the tile to GDS with its routed views, then the top to GDS, then
-the hand-off files of both, runs `signoff run` on `fea_tile` and then on
-`fea_array` (every mode and every check), and then the project's own
-measurements on the same databases: SLVT share, idle power by RTL and by
-gate-level activity, flat timing, IR maps, scan shift through every chain
-of both final netlists, the latency probe, the four-state simulation, the
-floorplan check and the read-back of the hand-off files. Every step runs even when an earlier one
-fails, and `build/signoff/summary.rpt` lists each outcome. It takes
-about six hours on 8 threads. Keep one THREADS value for every run of a build
+It builds the tile to GDS with its routed views. Then `signoff run` checks
+`fea_tile` (every mode and every check) while the top is built to GDS and
+the hand-off files of both levels are written. Once the top is built,
+`signoff run` on `fea_array` and the project's own measurements run side
+by side on the same databases, four steps at a time (SIGNOFF_JOBS): SLVT
+share, idle power by RTL and by gate-level activity, flat timing, IR maps,
+scan shift through every chain of both final netlists, the latency probe,
+the four-state simulation, the floorplan check and the read-back of the
+hand-off files. Every step runs even when another fails, and
+`build/signoff/summary.rpt` lists each outcome; a step whose inputs failed
+to build is listed as not run, and fails the target. Keep one THREADS value for every run of a build
 folder, since the stages are rebuilt when it changes.
 
 Other targets: `make tile` (tile to GDS, views and reports), `make array`
