@@ -70,3 +70,9 @@ LAYOUT_TECHNOLOGY := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER CLOCK_BUFFERS
+
+# Synthesis drives ABC through a pipe, and ABC reads its commands through readline. With TERM
+# unset, as in a shell started by env -i, both sides once waited on each other for good in the
+# tile's first ABC run (three of three tries on this machine); with a terminal type set, none did.
+TERM ?= xterm
+export TERM

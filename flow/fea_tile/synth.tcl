@@ -44,14 +44,7 @@ set liberty {}
 foreach lib $::env(ABC_LIBS) {
   lappend liberty -liberty $lib
 }
-# ABC runs as a new process for each module. Yosys otherwise keeps one ABC process a thread and
-# feeds it through a pipe, and on this machine both once waited on each other for over half an
-# hour in the tile's synthesis. Named by -exe, the same program gives the same netlist.
-set abc_exe [auto_execok yosys-abc]
-if {$abc_exe eq ""} {
-  error "yosys-abc is not on the PATH"
-}
-abc -exe $abc_exe -D $::env(ABC_DELAY_PS) -constr $out/abc.constr {*}$liberty {*}$dont_use
+abc -D $::env(ABC_DELAY_PS) -constr $out/abc.constr {*}$liberty {*}$dont_use
 flatten
 splitnets
 opt_clean -purge
