@@ -33,6 +33,11 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_MAX_SKEW_PS := 30
 FLAT_CLOCKS ?= propagated
+FLAT_PATHS ?= 50
+# FLAT_NOMINAL=1 takes the derate off to measure the clock arrivals alone, in a folder of its own;
+# such a run fails on purpose, since it signs nothing off.
+FLAT_NOMINAL ?=
+FLAT_OUT := $(ANALYSIS_BUILD)/flat_timing$(if $(FLAT_NOMINAL),_nominal)
 
 # IR maps of the last sign-off runs, at the supply of their typical corner
 IR_RUNS ?= build/signoff/fea_tile build/signoff/fea_array
@@ -59,12 +64,15 @@ idle-power-gate:
 
 flat-timing:
 	@mkdir -p $(ANALYSIS_BUILD)
-	set -o pipefail; $(PYTHON) scripts/flat_timing.py --top-netlist $(ARRAY_NETLIST) --top-spef $(ARRAY_SPEF) \
+	set -o pipefail; status=0; $(PYTHON) scripts/flat_timing.py --top-netlist $(ARRAY_NETLIST) --top-spef $(ARRAY_SPEF) \
 	  --tile-netlist $(TILE_NETLIST) --tile-spef $(TILE_SPEF) \
 	  $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/fea_array.$(mode).sdc) \
 	  $(addprefix --corner ,$(FLAT_CORNERS)) $(addprefix --macro-lib ,$(ARRAY_SRAM_LIBS)) \
 	  $(if $(filter ideal,$(FLAT_CLOCKS)),--ideal-clocks) --max-skew-ps $(FLAT_MAX_SKEW_PS) \
-	  --stage $(ANALYSIS_STAGE) --out $(ANALYSIS_BUILD)/flat_timing | tee $(ANALYSIS_BUILD)/flat_timing.rpt
+	  $(if $(FLAT_NOMINAL),--nominal) --paths $(FLAT_PATHS) \
+	  --stage $(ANALYSIS_STAGE) --out $(FLAT_OUT) | tee $(FLAT_OUT).rpt || status=1; \
+	$(PYTHON) scripts/boundary_paths.py $(FLAT_OUT)/*.log > $(FLAT_OUT)_boundary.rpt || status=1; \
+	exit $$status
 
 ir-maps:
 	@for run in $(IR_RUNS); do \

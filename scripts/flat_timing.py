@@ -15,7 +15,7 @@ RELEASED = re.compile(r"^test enable released at (\d+) clock gates$")
 FINDING = re.compile(r"^(unlinked|unannotated|unloaded|unconstrained|bounded) (.+)$")
 SLACK = re.compile(r"^worst slack (max|min) (-?[\d.]+)$")
 TNS = re.compile(r"^tns (max|min) (-?[\d.]+)$")
-SECTION = re.compile(r"^=== (summary|boundary max|boundary min|end)$")
+SECTION = re.compile(r"^=== (summary|boundary max|boundary min|worst|end)$")
 NETWORK = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay \((ideal|propagated)\)$")
 PATH_SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)$")
 EDGE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)$")
@@ -53,6 +53,8 @@ def parse_paths(lines, label):
                 raise ValueError(f"{label}: cannot parse: {line}")
         elif line.startswith("Endpoint: "):
             current["end"] = line.split(None, 1)[1]
+        elif line.startswith("Path Type: "):
+            current["type"] = line.split()[2]
         else:
             match = NETWORK.match(line)
             if match:
@@ -126,6 +128,9 @@ def judge(text, label, tiles):
         if match:
             result["released"] = int(match.group(1))
             continue
+        if line == "derate off":
+            result["nominal"] = True
+            continue
         match = FINDING.match(line)
         if match:
             result["findings"].setdefault(match.group(1), []).append(match.group(2))
@@ -146,6 +151,13 @@ def judge(text, label, tiles):
     for key in ("wns_max", "tns_max", "wns_min", "tns_min"):
         if key not in result:
             raise ValueError(f"{label}: no {key.replace('_', ' ')}")
+    # the worst path of each side, in the runs that report it
+    if "worst" in sections:
+        worst = parse_paths(sections["worst"], f"{label} worst")
+        result["worst"] = {"max": None, "min": None}
+        for path in worst:
+            side = "max" if path.get("type") == "max" else "min"
+            result["worst"][side] = path
     for side in ("max", "min"):
         paths = parse_paths(sections[f"boundary {side}"], f"{label} boundary {side}")
         if not paths:
@@ -168,6 +180,8 @@ def main():
                         help="NAME; its liberty files come from the variable LIBS_NAME")
     parser.add_argument("--macro-lib", action="append", default=[])
     parser.add_argument("--ideal-clocks", action="store_true", help="for layouts without a clock tree")
+    parser.add_argument("--nominal", action="store_true",
+                        help="take the on-chip variation derate off, to measure clock arrivals alone; never a sign-off")
     parser.add_argument("--max-skew-ps", type=float, default=30.0, help="largest skew across a tile boundary")
     parser.add_argument("--paths", type=int, default=50, help="boundary paths reported per side")
     parser.add_argument("--stage", default="final", help="layout stage of the netlists, for the report")
@@ -200,7 +214,8 @@ def main():
                                FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=top_spef,
                                FLAT_TILE_MODULE=args.tile_module, FLAT_TILE_NETLIST=args.tile_netlist,
                                FLAT_TILE_SPEF=tile_spef, FLAT_SDC=sdc,
-                               FLAT_PROPAGATED="0" if args.ideal_clocks else "1", FLAT_PATHS=str(args.paths))
+                               FLAT_PROPAGATED="0" if args.ideal_clocks else "1", FLAT_PATHS=str(args.paths),
+                               FLAT_NOMINAL="1" if args.nominal else "0")
             runs.append((mode_name, corner, environment, out / f"{mode_name}_{corner}.log"))
 
     # one thread a session, at most two sessions at once
@@ -242,6 +257,8 @@ def main():
 
     print(f"Flat timing of {args.top} with {args.tiles} x {args.tile_module}, {args.stage} netlists and parasitics.")
     print(f"Slack in ps; boundary figures cover the {args.paths} worst paths through the tile ports on each side.")
+    if args.nominal:
+        print("Derate off (--nominal): the figures measure clock arrivals alone and sign nothing off.")
     print(f"{'mode':6} {'corner':6} {'clocks':10} {'setup_wns':>10} {'setup_tns':>11} {'hold_wns':>9} {'hold_tns':>9} "
           f"{'edge_setup':>10} {'edge_hold':>9} {'edge_skew':>9}")
     problems = []
@@ -278,6 +295,10 @@ def main():
             skew = "no skew (port path)" if path["skew"] is None else f"skew {path['skew']:.1f} ps"
             print(f"worst {name} across a tile boundary, {mode_name} {corner}: {path['slack']:.1f} ps, "
                   f"{skew}, {path['start']} to {path['end']}")
+        for side, name in (("max", "setup"), ("min", "hold")):
+            path = result.get("worst", {}).get(side)
+            if path is not None:
+                print(f"worst {name} path, {mode_name} {corner}: {path['slack']:.1f} ps, {path['start']} to {path['end']}")
         if result["released"]:
             print(f"test enable set to 0 at {result['released']} clock gates, {mode_name} {corner}")
         for kind, meaning in (("bounded", "bounded by set_max_delay alone"), ("unloaded", "ports that drive nothing")):
@@ -288,6 +309,11 @@ def main():
     print(f"FIGURE flat_setup_slack_ps {worst['setup']:.1f}")
     print(f"FIGURE flat_hold_slack_ps {worst['hold']:.1f}")
     print(f"FIGURE flat_boundary_skew_ps {worst['skew']:.1f}")
+    for (mode_name, corner), result in results.items():
+        if args.nominal != bool(result.get("nominal")):
+            problems.append(f"{mode_name} {corner}: the session's derate does not match --nominal")
+    if args.nominal:
+        problems.append("derate off: a nominal run measures and signs nothing off")
     if problems:
         for problem in problems:
             print(f"FAIL: {problem}")

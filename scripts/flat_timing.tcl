@@ -90,6 +90,13 @@ read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
+# With FLAT_NOMINAL set, the on-chip variation derate is taken off, so that the skew of a path is
+# that of its clock arrivals alone. Such a run measures; it signs nothing off.
+if {[info exists ::env(FLAT_NOMINAL)] && $::env(FLAT_NOMINAL)} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  puts "derate off"
+}
 puts "clocks [expr {$::env(FLAT_PROPAGATED) ? "propagated" : "ideal"}]"
 
 # OpenSTA passes no rising edge through an ICG whose test enable is held at 1, which would leave
@@ -160,5 +167,10 @@ foreach side {max min} {
   puts "=== boundary $side"
   report_checks -path_delay $side -through $ports -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 \
     -format full_clock -digits 1
+}
+# the worst path of the whole array on each side
+puts "=== worst"
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 1 -endpoint_path_count 1 -format full_clock -digits 1
 }
 puts "=== end"

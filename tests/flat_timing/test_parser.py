@@ -1,3 +1,4 @@
+import subprocess
 import sys
 from pathlib import Path
 
@@ -40,6 +41,16 @@ def main():
         failed += 1
     except ValueError as error:
         print(f"truncated report refused: {error}")
+    # the boundary breakdown reads the same logs and refuses the same truncated one
+    script = Path(__file__).resolve().parents[2] / "scripts" / "boundary_paths.py"
+    for case, expected in (("flat_timing_good.log", 0), ("flat_timing_truncated.log", 1)):
+        run = subprocess.run([sys.executable, str(script), str(CASES / case)], capture_output=True, text=True)
+        if run.returncode != expected:
+            print(f"FAIL boundary breakdown of {case}: exit status {run.returncode}, expected {expected}")
+            print(run.stdout + run.stderr)
+            failed += 1
+        else:
+            print(f"boundary breakdown of {case}: exit status {run.returncode} as expected")
     if failed:
         return 1
     print("PASS flat timing parser")

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Breakdown of the paths through the tile ports in flat timing logs (make flat-timing).
+
+For each log, mode and corner, the skew of the register-to-register paths through the tile ports
+is listed by tile and direction (into the tile or out of it), and by whether the launch and
+capture clocks still share the path down to a regional root of the top's tree
+(clk_tree_region_N), or part above it. The skew is that of scripts/flat_timing.py: capture clock
+arrival less launch clock arrival, with the reconvergence credit.
+"""
+
+import argparse
+import re
+import statistics
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import flat_timing  # noqa: E402
+
+SECTIONS = re.compile(r"^=== (boundary max|boundary min|worst|summary|end)\s*$", re.M)
+REGION = re.compile(r"\b(clk_tree_region_\d+)/Y\b")
+TILE = re.compile(r"^(u_tile_\d+)/")
+
+
+def sections(text, label):
+    parts = SECTIONS.split(text)
+    found = dict(zip(parts[1::2], parts[2::2]))
+    for name in ("boundary max", "boundary min"):
+        if name not in found:
+            raise ValueError(f"{label}: no section {name}")
+    return found
+
+
+def classify(block_text, path):
+    """Direction and tile of a path, and whether its two clock paths pass one regional root."""
+    start, end = path["start"].split()[0], path["end"].split()[0]
+    match = TILE.match(start)
+    direction = "out"
+    if not match:
+        match = TILE.match(end)
+        direction = "in"
+    if not match:
+        raise ValueError(f"path from {start} to {end} has no tile register")
+    regions = REGION.findall(block_text)
+    shared = len(regions) >= 2 and regions[0] == regions[-1]
+    return match.group(1), direction, shared
+
+
+def describe(values):
+    return (f"n={len(values):5d} min {min(values):6.1f} median {statistics.median(values):6.1f} "
+            f"max {max(values):6.1f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("logs", nargs="+", help="flat timing session logs, MODE_CORNER.log")
+    args = parser.parse_args()
+    for log in args.logs:
+        path = Path(log)
+        if not path.is_file():
+            print(f"FAIL boundary_paths: missing file {log}")
+            return 1
+        text = path.read_text(errors="replace")
+        try:
+            found = sections(text, log)
+        except ValueError as error:
+            print(f"FAIL boundary_paths: {error}")
+            return 1
+        nominal = "derate off" if re.search(r"^derate off$", text, re.M) else "with derate"
+        print(f"{path.stem} ({nominal})")
+        for side in ("max", "min"):
+            body = found[f"boundary {side}"]
+            blocks = body.split("Startpoint: ")[1:]
+            try:
+                paths = flat_timing.parse_paths(body.splitlines(), f"{log} boundary {side}")
+            except ValueError as error:
+                print(f"FAIL boundary_paths: {error}")
+                return 1
+            if len(blocks) != len(paths):
+                print(f"FAIL boundary_paths: {log} boundary {side}: {len(blocks)} blocks, {len(paths)} paths")
+                return 1
+            groups = {}
+            by_root = {True: [], False: []}
+            for block, record in zip(blocks, paths):
+                if record["skew"] is None:
+                    continue
+                tile, direction, shared = classify(block, record)
+                groups.setdefault((tile, direction), []).append(record["skew"])
+                by_root[shared].append(record["skew"])
+            if not groups:
+                print(f"FAIL boundary_paths: {log} boundary {side}: no register-to-register path")
+                return 1
+            print(f"  {side} paths, skew in ps")
+            for key in sorted(groups):
+                print(f"    {key[0]} {key[1]:3} {describe(groups[key])}")
+            for shared, label in ((True, "clocks share a regional root"), (False, "clocks part above the regional roots")):
+                if by_root[shared]:
+                    print(f"    {label}: {describe(by_root[shared])}")
+                else:
+                    print(f"    {label}: none")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
