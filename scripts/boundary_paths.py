@@ -68,6 +68,7 @@ def main():
             return 1
         nominal = "derate off" if re.search(r"^derate off$", text, re.M) else "with derate"
         print(f"{path.stem} ({nominal})")
+        pairs = {}
         for side in ("max", "min"):
             body = found[f"boundary {side}"]
             blocks = body.split("Startpoint: ")[1:]
@@ -86,6 +87,7 @@ def main():
                     continue
                 tile, direction, shared = classify(block, record)
                 groups.setdefault((tile, direction), []).append(record["skew"])
+                pairs.setdefault(side, {})[(record["start"], record["end"])] = (record["skew"], shared)
                 by_root[shared].append(record["skew"])
             if not groups:
                 print(f"FAIL boundary_paths: {log} boundary {side}: no register-to-register path")
@@ -98,6 +100,14 @@ def main():
                     print(f"    {label}: {describe(by_root[shared])}")
                 else:
                     print(f"    {label}: none")
+        # A pair of registers listed on both sides shows how far its hold skew lies above its setup
+        # skew: the derate and the library's early and late pin capacitances part the two, and no
+        # balance brings both nearer zero than half that gap.
+        both = set(pairs.get("max", {})) & set(pairs.get("min", {}))
+        print(f"  pairs on both sides, hold skew less setup skew, in ps")
+        for shared, label in ((True, "clocks share a regional root"), (False, "clocks part above the regional roots")):
+            gaps = [pairs["min"][key][0] - pairs["max"][key][0] for key in both if pairs["max"][key][1] == shared]
+            print(f"    {label}: {describe(gaps) if gaps else 'none'}")
     return 0
 
 
