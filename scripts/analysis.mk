@@ -33,10 +33,14 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_MAX_SKEW_PS := 30
 FLAT_CLOCKS ?= propagated
-FLAT_PATHS ?= 50
+# one path for each endpoint through the tile ports (about 1,850 a side); the script fails if the
+# list reaches this limit
+FLAT_PATHS ?= 4000
 # FLAT_NOMINAL=1 takes the derate off to measure the clock arrivals alone, in a folder of its own;
 # such a run fails on purpose, since it signs nothing off.
 FLAT_NOMINAL ?=
+# FLAT_FLAGS passes options to the script, such as --evaluate to judge the logs of the last run again.
+FLAT_FLAGS ?=
 FLAT_OUT := $(ANALYSIS_BUILD)/flat_timing$(if $(FLAT_NOMINAL),_nominal)
 
 # IR maps of the last sign-off runs, at the supply of their typical corner
@@ -69,7 +73,7 @@ flat-timing:
 	  $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/fea_array.$(mode).sdc) \
 	  $(addprefix --corner ,$(FLAT_CORNERS)) $(addprefix --macro-lib ,$(ARRAY_SRAM_LIBS)) \
 	  $(if $(filter ideal,$(FLAT_CLOCKS)),--ideal-clocks) --max-skew-ps $(FLAT_MAX_SKEW_PS) \
-	  $(if $(FLAT_NOMINAL),--nominal) --paths $(FLAT_PATHS) \
+	  $(if $(FLAT_NOMINAL),--nominal) --paths $(FLAT_PATHS) $(FLAT_FLAGS) \
 	  --stage $(ANALYSIS_STAGE) --out $(FLAT_OUT) | tee $(FLAT_OUT).rpt || status=1; \
 	$(PYTHON) scripts/boundary_paths.py $(FLAT_OUT)/*.log > $(FLAT_OUT)_boundary.rpt || status=1; \
 	exit $$status

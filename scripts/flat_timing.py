@@ -151,13 +151,29 @@ def judge(text, label, tiles):
     for key in ("wns_max", "tns_max", "wns_min", "tns_min"):
         if key not in result:
             raise ValueError(f"{label}: no {key.replace('_', ' ')}")
-    # the worst path of each side, in the runs that report it
+    # the worst path of each side, in the runs that report it, by its end points and slack alone,
+    # since it may lie on either clock or start at a port
     if "worst" in sections:
-        worst = parse_paths(sections["worst"], f"{label} worst")
         result["worst"] = {"max": None, "min": None}
-        for path in worst:
-            side = "max" if path.get("type") == "max" else "min"
-            result["worst"][side] = path
+        current = None
+        for line in sections["worst"]:
+            if line.startswith("Startpoint: "):
+                current = {"start": line.split(None, 1)[1]}
+            elif current is not None and line.startswith("Endpoint: "):
+                current["end"] = line.split(None, 1)[1]
+            elif current is not None and line.startswith("Path Type: "):
+                current["type"] = line.split()[2]
+            elif current is not None and PATH_SLACK.match(line):
+                current["slack"] = float(PATH_SLACK.match(line).group(1))
+                if "end" not in current or current.get("type") not in ("max", "min"):
+                    raise ValueError(f"{label}: incomplete worst path from {current['start']}")
+                # one path a path group: the worst of them stands
+                held = result["worst"][current["type"]]
+                if held is None or current["slack"] < held["slack"]:
+                    result["worst"][current["type"]] = current
+                current = None
+        if current is not None:
+            raise ValueError(f"{label}: incomplete worst path from {current['start']}")
     for side in ("max", "min"):
         paths = parse_paths(sections[f"boundary {side}"], f"{label} boundary {side}")
         if not paths:
@@ -183,10 +199,12 @@ def main():
     parser.add_argument("--nominal", action="store_true",
                         help="take the on-chip variation derate off, to measure clock arrivals alone; never a sign-off")
     parser.add_argument("--max-skew-ps", type=float, default=30.0, help="largest skew across a tile boundary")
-    parser.add_argument("--paths", type=int, default=50, help="boundary paths reported per side")
+    parser.add_argument("--paths", type=int, default=4000,
+                        help="boundary paths reported per side, one for each endpoint; above their number")
     parser.add_argument("--stage", default="final", help="layout stage of the netlists, for the report")
     parser.add_argument("--out", default="build/analysis/flat_timing")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--evaluate", action="store_true", help="judge the logs of the last run again, without sta")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -219,7 +237,7 @@ def main():
             runs.append((mode_name, corner, environment, out / f"{mode_name}_{corner}.log"))
 
     # one thread a session, at most two sessions at once
-    pending = list(runs)
+    pending = [] if args.evaluate else list(runs)
     active = []
     while pending or active:
         while pending and len(active) < args.jobs:
@@ -247,6 +265,8 @@ def main():
 
     results = {}
     for mode_name, corner, _, log in runs:
+        if not log.is_file():
+            fail(f"missing log {log}")
         text = log.read_text(errors="replace")
         if re.search(r"^Error", text, re.M):
             fail(f"sta reported an error, see {log}")
@@ -256,7 +276,8 @@ def main():
             fail(str(error))
 
     print(f"Flat timing of {args.top} with {args.tiles} x {args.tile_module}, {args.stage} netlists and parasitics.")
-    print(f"Slack in ps; boundary figures cover the {args.paths} worst paths through the tile ports on each side.")
+    print(f"Slack in ps; boundary figures cover the worst path to each endpoint through the tile ports, "
+          f"up to {args.paths} a side.")
     if args.nominal:
         print("Derate off (--nominal): the figures measure clock arrivals alone and sign nothing off.")
     print(f"{'mode':6} {'corner':6} {'clocks':10} {'setup_wns':>10} {'setup_tns':>11} {'hold_wns':>9} {'hold_tns':>9} "
@@ -266,6 +287,12 @@ def main():
     for (mode_name, corner), result in results.items():
         setup_paths = result["paths"]["max"]
         hold_paths = result["paths"]["min"]
+        # The paths are one for each endpoint through the tile ports. A list as long as its limit may
+        # have left endpoints out, and their skew unmeasured.
+        for side, paths in (("setup", setup_paths), ("hold", hold_paths)):
+            if len(paths) >= args.paths:
+                problems.append(f"{mode_name} {corner}: {len(paths)} {side} paths through the tile ports, the limit "
+                                f"of --paths, so some endpoints may be left out")
         skews = [abs(path["skew"]) for path in setup_paths + hold_paths if path["skew"] is not None]
         if not skews:
             fail(f"{mode_name} {corner}: no register-to-register path among the boundary paths")
