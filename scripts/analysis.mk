@@ -33,9 +33,9 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_MAX_SKEW_PS := 30
 FLAT_CLOCKS ?= propagated
-# one path for each endpoint through the tile ports (about 1,850 a side); the script fails if the
-# list reaches this limit
-FLAT_PATHS ?= 4000
+# up to four paths from distinct startpoints to each endpoint through the tile ports; the script
+# fails if the list reaches this limit
+FLAT_PATHS ?= 10000
 # FLAT_NOMINAL=1 takes the derate off to measure the clock arrivals alone, in a folder of its own;
 # such a run fails on purpose, since it signs nothing off.
 FLAT_NOMINAL ?=

@@ -199,8 +199,8 @@ def main():
     parser.add_argument("--nominal", action="store_true",
                         help="take the on-chip variation derate off, to measure clock arrivals alone; never a sign-off")
     parser.add_argument("--max-skew-ps", type=float, default=30.0, help="largest skew across a tile boundary")
-    parser.add_argument("--paths", type=int, default=4000,
-                        help="boundary paths reported per side, one for each endpoint; above their number")
+    parser.add_argument("--paths", type=int, default=10000,
+                        help="boundary paths reported per side, up to four for each endpoint; above their number")
     parser.add_argument("--stage", default="final", help="layout stage of the netlists, for the report")
     parser.add_argument("--out", default="build/analysis/flat_timing")
     parser.add_argument("--jobs", type=int, default=2)
@@ -276,8 +276,8 @@ def main():
             fail(str(error))
 
     print(f"Flat timing of {args.top} with {args.tiles} x {args.tile_module}, {args.stage} netlists and parasitics.")
-    print(f"Slack in ps; boundary figures cover the worst path to each endpoint through the tile ports, "
-          f"up to {args.paths} a side.")
+    print(f"Slack in ps; boundary figures cover up to four paths from distinct startpoints to each endpoint "
+          f"through the tile ports, and at most {args.paths} a side.")
     if args.nominal:
         print("Derate off (--nominal): the figures measure clock arrivals alone and sign nothing off.")
     print(f"{'mode':6} {'corner':6} {'clocks':10} {'setup_wns':>10} {'setup_tns':>11} {'hold_wns':>9} {'hold_tns':>9} "
@@ -287,12 +287,12 @@ def main():
     for (mode_name, corner), result in results.items():
         setup_paths = result["paths"]["max"]
         hold_paths = result["paths"]["min"]
-        # The paths are one for each endpoint through the tile ports. A list as long as its limit may
-        # have left endpoints out, and their skew unmeasured.
+        # The paths are up to four for each endpoint through the tile ports. A list as long as its limit
+        # may have left paths out, and their skew unmeasured.
         for side, paths in (("setup", setup_paths), ("hold", hold_paths)):
             if len(paths) >= args.paths:
                 problems.append(f"{mode_name} {corner}: {len(paths)} {side} paths through the tile ports, the limit "
-                                f"of --paths, so some endpoints may be left out")
+                                f"of --paths, so some paths may be left out")
         skews = [abs(path["skew"]) for path in setup_paths + hold_paths if path["skew"] is not None]
         if not skews:
             fail(f"{mode_name} {corner}: no register-to-register path among the boundary paths")

@@ -165,8 +165,10 @@ foreach tile $tiles {
 }
 foreach side {max min} {
   puts "=== boundary $side"
-  report_checks -path_delay $side -through $ports -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 \
-    -format full_clock -digits 1
+  # Up to four paths from distinct startpoints to each endpoint, since a column's drain register
+  # takes the drain outputs of both tiles of its column, and the worst of them alone hid the other.
+  report_checks -path_delay $side -through $ports -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 4 \
+    -unique_paths_to_endpoint -format full_clock -digits 1
 }
 # the worst path of the whole array on each side
 puts "=== worst"
