@@ -284,8 +284,14 @@ layout of ``array-route-5`` are marked open.
      - High
      - Cut the latency below the regional root, for example one buffer
        shared by a column's gates and its boundary registers. The budget is
-       kept as specified. Open.
-     - Flat timing, boundary skew at SS and FF
+       kept as specified. Open: on ``array-route-5`` a pair that shares the
+       regional root reads its hold skew 58.8 to 75.8 ps above its setup
+       skew at SS, so that no balance brings both under 30 ps; the bound
+       needs about 150 ps or less of unshared clock path a side, against
+       230 to 260 ps (run record "Boundary skew of array-route-5 and what
+       bounds it").
+     - Flat timing, boundary skew at SS and FF, on every endpoint through
+       the tile ports
    * - C3
      - Gates taken as sinks could leave their registers a gate delay late
      - A gate's clock pin balanced against the free registers' pins puts

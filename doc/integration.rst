@@ -350,7 +350,8 @@ The top is signed off with the tiles' timing views. Flat timing of the whole
 array on the final netlists and parasitics (``make flat-timing``) reads, on
 ``array-route-5`` with ``tile-route-3`` in the functional mode, +7.1 ps of
 setup slack at SS against +16.6 ps with the views, +8.7 ps of hold at FF,
-and boundary skew up to 61.2 ps against the specification's 30 ps. On
+and boundary skew up to 73.4 ps against the specification's 30 ps, counted
+on every endpoint through the tile ports. On
 ``array-route-4`` it read -0.1 ps, +4.6 ps and 89.9 ps. A flat chip-level
 analysis should expect the same.
 
@@ -558,9 +559,11 @@ Estimates and unchecked items
   are timed with the same parasitics.
 - The flat timing of the whole array exceeds the boundary skew bound, and
   its setup and hold slack lie under the 10 ps margin: +7.1 ps and +8.7 ps
-  with up to 61.2 ps of boundary skew on ``array-route-5`` and
-  ``tile-route-3`` (run record "Top with the tile gates on the regional
-  roots").
+  with up to 73.4 ps of boundary skew on ``array-route-5`` and
+  ``tile-route-3`` (run record "Boundary skew of array-route-5 and what
+  bounds it"). At SS the derate and the kit's early and late pin
+  capacitances on the clock path that a tile's flops and their boundary
+  registers do not share keep every such pair above about 29 ps.
 - ``make signoff`` has not been run from a clean checkout end to end. Its
   steps were run one by one on the build folders of ``tile-route-3`` and
   ``array-route-5``.

@@ -191,6 +191,11 @@ sessions at SS and FF ended in 2 minutes, in ps:
      - 59.8
      - 57.7 (21.2 ps of credit)
 
+These figures count the 50 paths of least slack a side. Counted on every
+endpoint through the tile ports, the boundary skew of this layout is 73.4 ps
+at SS and 63.9 ps at FF (run record "Boundary skew of array-route-5 and what
+bounds it").
+
 The worst skews lie on the drain paths, from a tile's ``drain_valid`` and
 ``drain_data`` registers to the column registers, which the balance of the
 tree stage does not see apart from the inward paths of the same tile (design

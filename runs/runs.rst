@@ -240,3 +240,4 @@ Records
    array_route_5
    array_signoff_5
    ir_record
+   boundary_skew

@@ -58,7 +58,7 @@ from a report, a review or a failing test, written in its commit.
 | Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.64% (VDD) and 1.30% (VSS) at 218.3 mW; 2.49% and 2.04% at 1.25 x virus power | tile-signoff-3, array-signoff-5, runs/ir_record.rst | aca4282, b446a47 |
 | Idle power | at most 15% of full load | 15.92%, fails (22.17 mW idle against 139.25 mW sustained, standard cells, gate-level activity); the RTL-activity estimate reads 12.60% | `make idle-power-gate` and `make idle-power` on array-route-4 and tile-route-2 | 3359b1f |
 | Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-5 and tile-route-3 | 3359b1f |
-| Boundary skew | 30 ps at every tile boundary | 61.2 ps at SS and 57.7 ps at FF, fails (89.9 ps on array-route-4) | `make flat-timing` on array-route-5 and tile-route-3, both modes | b446a47, 5f0a9d5 |
+| Boundary skew | 30 ps at every tile boundary | 73.4 ps at SS and 63.9 ps at FF on every endpoint through the tile ports, fails (61.2 and 57.7 ps on the 50 paths of least slack; 89.9 ps on array-route-4); at SS no balance can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` on array-route-5 and tile-route-3, both modes | b446a47, 5f0a9d5 |
 
 The tile draws 14.68 mW at TT over the virus run's sustained window, by the
 sign-off's power check on the extracted final netlist (tile-signoff-3).
@@ -101,8 +101,15 @@ exact bound.
   buffers rose from 1,857 to 2,150 and its hold buffers from 2,669 to 3,483.
 - Flat timing still fails. On array-route-5 with tile-route-3, in the
   functional mode, setup is +7.1 ps at SS (-0.1 on array-route-4), hold
-  +8.7 ps at FF (+4.6) and boundary skew up to 61.2 ps at SS and 57.7 ps at
-  FF (89.9), against 30 ps. The common clock path now gives 36 ps of
+  +8.7 ps at FF (+4.6) and boundary skew up to 73.4 ps at SS and 63.9 ps at
+  FF on every endpoint through the tile ports (61.2 and 57.7 ps on the 50
+  paths of least slack, which the script counted until commit 4c27523;
+  89.9 on array-route-4), against 30 ps. At SS a pair of boundary registers
+  that share a regional root reads its hold skew 58.8 to 75.8 ps above its
+  setup skew, from the derate and the kit's early and late pin capacitances
+  on about 260 ps of unshared clock path a side, so that no balance brings
+  both under 30 ps; the bound needs about 150 ps or less a side (run record
+  "Boundary skew of array-route-5 and what bounds it"). The common clock path now gives 36 ps of
   reconvergence credit at SS, which the script counts. The worst skews lie on
   the drain paths, which the balance by mean does not see apart from the
   inward paths (design review, findings C2 and C7). Shift mode reads the
