@@ -81,11 +81,14 @@ signoff-build:
 	$(MAKE) array-gds array-final-report
 	$(MAKE) handoff
 
+# SIGNOFF_RECORD=1 writes each level's main figures into runs/signoff.csv, as the closing run of a
+# release does; without it the run compares its figures with that file.
+SIGNOFF_RECORD ?=
 signoff-tile:
-	signoff run signoff/fea_tile.toml -j $(THREADS)
+	signoff run signoff/fea_tile.toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record)
 
 signoff-array:
-	signoff run signoff/fea_array.toml -j $(THREADS)
+	signoff run signoff/fea_array.toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record)
 
 # the top's build, a step of its own: the top's steps wait for it
 $(SIGNOFF_STEP_DIR)/array.built:

@@ -181,7 +181,10 @@ scan shift through every chain of both final netlists, the latency probe,
 the four-state simulation, the floorplan check and the read-back of the
 hand-off files. Every step runs even when another fails, and
 `build/signoff/summary.rpt` lists each outcome; a step whose inputs failed
-to build is listed as not run, and fails the target. Keep one THREADS value for every run of a build
+to build is listed as not run, and fails the target. With `SIGNOFF_RECORD=1`
+both sign-off runs write their main figures into `runs/signoff.csv`, as the
+closing run of a release does; without it they compare their figures with
+that file. Keep one THREADS value for every run of a build
 folder, since the stages are rebuilt when it changes.
 
 Other targets: `make tile` (tile to GDS, views and reports), `make array`
