@@ -94,7 +94,9 @@ for {set stage $removed} {$stage < $stages} {incr stage} {
   set pin [$trunk findITerm A]
   set feed [$pin getNet]
   set delay [odb::dbInst_create $block $delay_master clk_eco_delay_$eco_delays]
-  set net [odb::dbNet_create $block clk_eco_delay_$eco_delays]
+  # The net is not named as its buffer: SPEF names both by one table, and the timer then read the
+  # net's nodes (clk_eco_delay_1:10) as pins of the buffer and left them out.
+  set net [odb::dbNet_create $block clk_eco_delay_${eco_delays}_out]
   $net setSigType CLOCK
   [$delay findITerm A] connect $feed
   $pin disconnect
