@@ -289,7 +289,9 @@ layout of ``array-route-5`` are marked open.
        skew at SS, so that no balance brings both under 30 ps; the bound
        needs about 150 ps or less of unshared clock path a side, against
        230 to 260 ps (run record "Boundary skew of array-route-5 and what
-       bounds it").
+       bounds it"). Column boundary trees below the regional roots
+       (``array-route-6``) read 97.3 ps and were not kept (run record "Top
+       with column boundary trees").
      - Flat timing, boundary skew at SS and FF, on every endpoint through
        the tile ports
    * - C3

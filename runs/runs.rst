@@ -209,6 +209,16 @@ table.
      - 0
      - 0
      - 87,257 with SRAMs
+   * - array-route-6 (trial, not kept)
+     - f872dec
+     - ``fea_array``
+     - GDS, final report
+     - +7.4
+     - 0
+     - -35.8 (FF)
+     - 0
+     - 0
+     - not read
 
 Records
 -------
@@ -241,3 +251,4 @@ Records
    array_signoff_5
    ir_record
    boundary_skew
+   array_route_6

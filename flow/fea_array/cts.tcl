@@ -304,47 +304,9 @@ set net [clock_buffer clk_tree_repeater [expr {$die_centre / 2}] $spine_centre $
 set centre_net [clock_buffer clk_tree_centre $die_centre $spine_centre $net]
 
 set region_count 4
-proc region_at {x} {
-  global die region_count
-  return [expr {min($region_count - 1, int(double($x - [$die xMin]) * $region_count / [$die dx]))}]
-}
-
-# column boundary trees
-# A tile column lies in one region, and its two gates hang on the region's root. Its boundary
-# registers hang on a tree of their own for the column, whose root the region's root drives too,
-# wherever the registers stand. Placed by x alone, the registers of a column's broadcast and
-# program words that stand in the next region shared the clock path with their tiles only down to
-# the half buffer, and flat timing counted the derate on about 300 ps on each side; the registers of
-# the region's own tree came at the region's leaf spread of up to 58 ps. A register that serves
-# tiles in two columns stays in the region where it stands.
-set tile_region [dict create]
-foreach tile $tiles {
-  lassign [[$tile findITerm clk] getAvgXY] found x y
-  dict set tile_region [$tile getName] [region_at $x]
-}
-set register_column [dict create]
-set register_tiles [dict create]
-dict for {name registers} $boundary {
-  set region [dict get $tile_region $name]
-  foreach register $registers {
-    set key [$register getName]
-    dict lappend register_tiles $key $name
-    if {[dict exists $register_column $key] && [dict get $register_column $key] != $region} {
-      dict set register_column $key -1
-    } else {
-      dict set register_column $key $region
-    }
-  }
-}
-set column_sinks [dict create]
 set region_sinks [dict create]
 foreach iterm $register_pins {
   lassign [$iterm getAvgXY] found x y
-  set key [[$iterm getInst] getName]
-  if {[dict exists $register_column $key] && [dict get $register_column $key] >= 0} {
-    dict lappend column_sinks [dict get $register_column $key] [list $x $y $iterm]
-    continue
-  }
   set region [expr {min($region_count - 1, int(double($x - [$die xMin]) * $region_count / [$die dx]))}]
   dict lappend region_sinks $region [list $x $y $iterm]
 }
@@ -376,32 +338,6 @@ for {set region 0} {$region < $region_count} {incr region} {
   puts [format "clock region %d: %d registers, root at (%.1f, %.1f) um" $region [llength $sinks] \
     [um $x] [um $y]]
 }
-# The column roots hang on the half buffers while the tree builder runs, so that it leaves them
-# out of the regions' trees, and move to their regions' roots once the trees stand, beside the
-# column's gates.
-set column_nets {}
-for {set region 0} {$region < $region_count} {incr region} {
-  if {![dict exists $column_sinks $region]} {
-    error "no boundary registers on the clk net for the tile column of clock region $region"
-  }
-  set sinks [dict get $column_sinks $region]
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    incr sum_x [lindex $sink 0]
-    incr sum_y [lindex $sink 1]
-  }
-  set x [expr {$sum_x / [llength $sinks]}]
-  set y [expr {$sum_y / [llength $sinks]}]
-  set net [clock_buffer clk_tree_column_$region $x $y [dict get $half_nets [expr {$region / 2}]]]
-  foreach sink $sinks {
-    [lindex $sink 2] disconnect
-    [lindex $sink 2] connect $net
-  }
-  lappend column_nets [$net getName]
-  puts [format "column tree %d: %d boundary registers, root at (%.1f, %.1f) um" $region [llength $sinks] \
-    [um $x] [um $y]]
-}
 detailed_placement
 puts "[llength $register_pins] clk registers hang on $region_count regional roots below clk_tree_centre"
 
@@ -411,7 +347,7 @@ estimate_parasitics -placement
 set ring_net [[$block findBTerm ring_clk] getNet]
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -clk_nets [concat $region_nets $column_nets [list [$ring_net getName]]]
+  -clk_nets [concat $region_nets [list [$ring_net getName]]]
 set_propagated_clock [all_clocks]
 
 # whether a net hangs on a port through buffers and inverters only
@@ -465,32 +401,6 @@ for {set region 0} {$region < $region_count} {incr region} {
   if {![dict exists $region_tiles $region] || [llength [dict get $region_tiles $region]] != 2} {
     error "expected the two tiles of one column in clock region $region"
   }
-}
-for {set region 0} {$region < $region_count} {incr region} {
-  set pin [[$block findInst clk_tree_column_$region] findITerm A]
-  $pin disconnect
-  $pin connect [$block findNet [lindex $region_nets $region]]
-}
-
-# the column tree that a clock pin hangs on, through buffers, or -1
-proc column_of {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return -1
-    }
-    set inst [$driver getInst]
-    if {[regexp {^clk_tree_column_(\d+)$} [$inst getName] -> region]} {
-      return $region
-    }
-    set inputs [signal_inputs $inst]
-    if {[llength $inputs] != 1} {
-      return -1
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return -1
 }
 
 # clock arrivals
@@ -621,7 +531,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [clock_pin_of $inst]
-  if {[$pin getNet] eq "NULL" || ![under_clk $pin] || [column_of $pin] >= 0} {
+  if {[$pin getNet] eq "NULL" || ![under_clk $pin]} {
     continue
   }
   set gate [gate_above $pin]
@@ -690,10 +600,6 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
     continue
   }
-  # the column trees' leaves are balanced against their tiles below
-  if {[column_of $pin] >= 0} {
-    continue
-  }
   dict lappend branches [[$driver getInst] getName] [$inst getName]/[[$pin getMTerm] getName]
 }
 set means [branch_means]
@@ -717,17 +623,34 @@ set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc:
 puts [format "%d branch and leaf delay buffers, leaf means now %.1f ps apart at SS" $branch_stages $spread]
 
 # boundary balance
-# The boundary registers of each tile should be clocked with the tile's flops. While the latest
-# leaf of a column tree comes early, the tree gets a buffer ahead of its root; while it comes late,
-# the column's gates get one. Either stage is kept only if it brings that leaf's mean skew over
-# both corners nearer zero, and then as the buffer that brings it nearest. Then each leaf whose
-# registers come early is delayed, against the flops of the tiles that its registers serve. With
-# the root balanced on the column's mean instead, leaves stayed up to 43 ps late.
+# The boundary registers of each tile should be clocked with the tile's flops. While the boundary
+# registers of any region come early by more than half a buffer, every region's register tree gets
+# one more buffer just below its root, so that the regions stay together. Then the gates of each
+# region whose registers come late get buffers ahead of them, while that brings the mean boundary
+# skew of the column's two tiles over both corners nearer zero.
 estimate_parasitics -placement
 set skews [boundary_skews]
 puts "boundary skew before balance (registers after the tile's flops):"
 report_skews $skews
 set delay_cell $::env(CLOCK_ROOT_BUFFER)
+proc region_skews {} {
+  global region_count region_tiles
+  set means {}
+  for {set region 0} {$region < $region_count} {incr region} {
+    lappend means [mean_skew [boundary_skews [dict get $region_tiles $region]]]
+  }
+  return $means
+}
+set tree_pins [dict create]
+for {set region 0} {$region < $region_count} {incr region} {
+  set gate_pins [dict get $region_gate_pins $region]
+  foreach iterm [[$block findNet [lindex $region_nets $region]] getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni $gate_pins} {
+      dict lappend tree_pins $region $pin
+    }
+  }
+}
 # A stage ahead of the gates is kept only if it brings the region's mean nearer zero, and then as
 # the buffer that brings it nearest, since one BUFx12 there moved a region by up to 40 ps.
 set trim_cells [concat [list $delay_cell] $::env(ARRAY_CLOCK_TRIM_BUFFERS)]
@@ -769,86 +692,26 @@ proc trial_stage {pins name x y measure} {
   estimate_parasitics -placement
   return 1
 }
-# column tree leaves
-# the flops' mean arrival of each tile, by corner
-proc flop_arrivals {} {
-  global tiles tile_latency
-  set result [dict create]
-  foreach tile $tiles {
-    set name [$tile getName]
-    set pin [arrival [list $name/clk]]
-    foreach corner {ss ff} {
-      dict set result $name $corner [expr {[dict get $pin $corner] + [dict get $tile_latency $corner]}]
-    }
+set tree_delays 0
+while {[tcl::mathfunc::min {*}[region_skews]] < -0.5 * $step_estimate && $tree_delays < 12} {
+  incr tree_delays
+  for {set region 0} {$region < $region_count} {incr region} {
+    lassign [[[$block findInst clk_tree_region_$region] findITerm Y] getAvgXY] found x y
+    set name clk_tree_delay_${region}_$tree_delays
+    insert_buffer -load_pins [dict get $tree_pins $region] -buffer_cell $delay_cell \
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
   }
-  return $result
+  estimate_parasitics -placement
 }
-# mean skew over both corners of pins against the flops of the tiles that each pin's register serves
-proc leaf_skew {pins_tiles} {
-  sta::worst_slack_cmd max
-  set flops [flop_arrivals]
-  set values {}
-  foreach {pin names} $pins_tiles {
-    set at [arrival [list $pin]]
-    foreach corner {ss ff} {
-      set target 0.0
-      foreach name $names {
-        set target [expr {$target + [dict get $flops $name $corner]}]
-      }
-      lappend values [expr {[dict get $at $corner] - $target / [llength $names]}]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-set column_leaf_map [dict create]
-set region_leaves [dict create]
-dict for {key region} $register_column {
-  if {$region < 0} {
-    continue
-  }
-  set pin [clock_pin_of [$block findInst $key]]
-  if {[column_of $pin] < 0} {
-    continue
-  }
-  set driver [driver_of [$pin getNet]]
-  set leaf [[$driver getInst] getName]
-  dict lappend column_leaf_map $leaf "$key/[[$pin getMTerm] getName]" [lsort -unique [dict get $register_tiles $key]]
-  if {![dict exists $region_leaves $region] || $leaf ni [dict get $region_leaves $region]} {
-    dict lappend region_leaves $region $leaf
-  }
-}
-# the latest leaf of a column tree, by its mean skew over both corners
-proc latest_leaf_skew {region} {
-  global region_leaves column_leaf_map
-  set latest ""
-  foreach leaf [dict get $region_leaves $region] {
-    set skew [leaf_skew [dict get $column_leaf_map $leaf]]
-    if {$latest eq "" || $skew > $latest} {
-      set latest $skew
-    }
-  }
-  return $latest
-}
-set column_delays {}
 set gate_delays {}
 for {set region 0} {$region < $region_count} {incr region} {
   set names [dict get $region_tiles $region]
-  set measure [list latest_leaf_skew $region]
-  set root_pin clk_tree_column_$region/A
-  lassign [[[$block findInst clk_tree_column_$region] findITerm A] getAvgXY] found x y
-  set count 0
-  while {[{*}$measure] < -0.5 * $step_estimate && $count < 12} {
-    if {![trial_stage [list $root_pin] clk_column_delay_${region}_[expr {$count + 1}] $x $y $measure]} {
-      break
-    }
-    incr count
-  }
-  lappend column_delays $count
   set pins [dict get $region_gate_pins $region]
   lassign [dict get $region_gate_place $region] x y
   set count 0
-  while {[{*}$measure] > 0.5 * $step_estimate && $count < 12} {
-    if {![trial_stage $pins clk_gate_delay_${region}_[expr {$count + 1}] $x $y $measure]} {
+  while {[mean_skew [boundary_skews $names]] > 0 && $count < 12} {
+    if {![trial_stage $pins clk_gate_delay_${region}_[expr {$count + 1}] $x $y \
+      [list apply {{names} {mean_skew [boundary_skews $names]}} $names]]} {
       break
     }
     incr count
@@ -857,85 +720,8 @@ for {set region 0} {$region < $region_count} {incr region} {
 }
 detailed_placement
 set skews [boundary_skews]
-puts "boundary skew after [join $column_delays +] delay stages at the column roots and [join $gate_delays +] at\
-  the gates, regions 0 to 3:"
-report_skews $skews
-
-# Whole stages of the root buffer go in first, for all leaves at once, in two rounds; a trial of
-# every buffer size for each leaf took over an hour. Then each leaf still early by more than a
-# quarter stage gets one trial stage of the best size.
-proc column_leaf_skews {} {
-  global column_leaf_map
-  set skews [dict create]
-  dict for {leaf pins_tiles} $column_leaf_map {
-    dict set skews $leaf [leaf_skew $pins_tiles]
-  }
-  return $skews
-}
-set leaf_delays 0
-for {set round 1} {$round <= 2} {incr round} {
-  set moved 0
-  dict for {leaf skew} [column_leaf_skews] {
-    set stages [expr {int(round(-$skew / $step_estimate))}]
-    if {$stages <= 0} {
-      continue
-    }
-    set input [lindex [signal_inputs [$block findInst $leaf]] 0]
-    lassign [$input getAvgXY] found x y
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set name clk_column_leaf_delay_[incr leaf_delays]
-      insert_buffer -load_pins [list $leaf/[[$input getMTerm] getName]] -buffer_cell $delay_cell \
-        -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
-    }
-    incr moved
-  }
-  estimate_parasitics -placement
-  puts "column tree leaves, round $round: $moved leaves delayed"
-}
-# A trial of every size for each leaf still early took over half an hour, so the small stages go
-# in at once: every leaf early by more than a quarter stage gets one stage of the smallest trim
-# buffer, and the stages that leave their leaf further from its tiles come out again.
-set small_cell [lindex $trim_cells end]
-set before [column_leaf_skews]
-set small_stages [dict create]
-dict for {leaf skew} $before {
-  if {$skew >= -0.25 * $step_estimate} {
-    continue
-  }
-  set input [lindex [signal_inputs [$block findInst $leaf]] 0]
-  lassign [$input getAvgXY] found x y
-  set name clk_column_leaf_trim_[incr leaf_delays]
-  insert_buffer -load_pins [list $leaf/[[$input getMTerm] getName]] -buffer_cell $small_cell \
-    -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
-  dict set small_stages $leaf [[driver_of [$input getNet]] getInst]
-}
-estimate_parasitics -placement
-set after [column_leaf_skews]
-set removed 0
-dict for {leaf inst} $small_stages {
-  if {abs([dict get $after $leaf]) < abs([dict get $before $leaf])} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  incr removed
-}
-estimate_parasitics -placement
-puts "column tree leaves: [dict size $small_stages] small stages of $small_cell, $removed taken out again"
-set leaf_skews [dict values [column_leaf_skews]]
-detailed_placement
-puts [format "%d column tree leaves, mean skew against their tiles' flops from %+.1f to %+.1f ps" \
-  [dict size $column_leaf_map] [tcl::mathfunc::min {*}$leaf_skews] [tcl::mathfunc::max {*}$leaf_skews]]
-set skews [boundary_skews]
-puts "boundary skew after the column tree leaves:"
+puts "boundary skew after $tree_delays delay stages at each register tree and [join $gate_delays +] at the\
+  gates, regions 0 to 3:"
 report_skews $skews
 
 proc pin_arrival_ss {iterm} {
@@ -1152,7 +938,7 @@ puts $report "\nboundary skew, mean boundary register arrival against the tile's
 dict for {name corners} [boundary_skews] {
   puts $report [format "  %-10s ss %+6.1f ps  ff %+6.1f ps" $name [dict get $corners ss] [dict get $corners ff]]
 }
-puts $report "column roots delayed by [join $column_delays +] and gates by [join $gate_delays +] stages,\
+puts $report "register trees delayed by $tree_delays and gates by [join $gate_delays +] x $delay_cell,\
   regions 0 to 3"
 close $report
 tee -file $out/timing.rpt {report_worst_slack -max -digits 1}

@@ -20,7 +20,15 @@ edge.*
 
 The block is not signed off yet. It is signed off when one `make signoff`
 from a clean checkout gives SIGNOFF PASS at both levels and every project
-script passes, and that run has not been made. The tile of this commit
+script passes. The first such run, clean-1 (commit 291aaf7, an empty build
+folder, THREADS=8), built the tile and signed it off (SIGNOFF PASS
+fea_tile), passed the tile's scan shift, the latency probe and the
+four-state run, and stopped in the top's setup ECO: the ECO had balanced the
+trunk halves with a buffer named like its net, and the timer could not read
+that net's parasitics (fixed in 7a85888). Every step of the top was then
+listed as not run. The boundary skew stays out of reach at SS on this clock
+structure (run record "Boundary skew of array-route-5 and what bounds it"),
+after three attempts. The tile of this commit
 passes the sign-off command (tile-signoff-3 on tile-route-3, run record
 "Tile clock tree with split gates"). The top was rebuilt on it with its tile
 gates on the regional roots of its clock trunk in array-route-5 (run record
@@ -58,7 +66,7 @@ from a report, a review or a failing test, written in its commit.
 | Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.64% (VDD) and 1.30% (VSS) at 218.3 mW; 2.49% and 2.04% at 1.25 x virus power | tile-signoff-3, array-signoff-5, runs/ir_record.rst | aca4282, b446a47 |
 | Idle power | at most 15% of full load | 15.92%, fails (22.17 mW idle against 139.25 mW sustained, standard cells, gate-level activity); the RTL-activity estimate reads 12.60% | `make idle-power-gate` and `make idle-power` on array-route-4 and tile-route-2 | 3359b1f |
 | Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-5 and tile-route-3 | 3359b1f |
-| Boundary skew | 30 ps at every tile boundary | 73.4 ps at SS and 63.9 ps at FF on every endpoint through the tile ports, fails (61.2 and 57.7 ps on the 50 paths of least slack; 89.9 ps on array-route-4); at SS no balance can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` on array-route-5 and tile-route-3, both modes | b446a47, 5f0a9d5 |
+| Boundary skew | 30 ps at every tile boundary | 73.4 ps at SS and 63.9 ps at FF on every endpoint through the tile ports, fails (61.2 and 57.7 ps on the 50 paths of least slack; 89.9 ps on array-route-4; 97.3 ps with column boundary trees, array-route-6, not kept); at SS no balance can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` on array-route-5 and tile-route-3, both modes | b446a47, 5f0a9d5 |
 
 The tile draws 14.68 mW at TT over the virus run's sustained window, by the
 sign-off's power check on the extracted final netlist (tile-signoff-3).
@@ -79,10 +87,21 @@ exact bound.
 
 ## Open items and known weaknesses
 
-- `make signoff` has not been run from a clean checkout end to end, so the
-  block is not signed off. Its steps ran one by one on the build folders of
-  tile-route-3 and array-route-5; the gate-level idle power was not
-  repeated on them.
+- `make signoff` has not passed from a clean checkout, so the block is not
+  signed off. Its first run, clean-1, signed off the tile and stopped in the
+  top's setup ECO on a name clash that array-route-5 had not met, since the
+  routed layout came out otherwise: routing on eight threads did not repeat
+  array-route-5, so the top of a clean run differs from the one recorded.
+  Synthesis without a terminal type had twice waited for good inside ABC
+  before that run; the flow now sets one. The gate-level idle power was
+  not repeated on the current layouts.
+- A third attempt at the boundary skew hung each tile column's boundary
+  registers on a clock tree of their own below the regional root
+  (array-route-6, commit f872dec, taken out again). Fewer paths parted
+  above the regional roots (126 a side against 358), but the trees came
+  out early on the extracted wires: 97.3 ps of boundary skew at SS, -20.1 ps
+  of flat setup and -35.8 ps of hold at FF at the top's ports (run record
+  "Top with column boundary trees").
 - The tile's tree was redesigned (run record "Tile clock tree with split
   gates"): its clock gates are split by place so that each drives at most 16
   registers within 25 um, and only `clk` gets a tree. At SS the registers
