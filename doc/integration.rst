@@ -564,6 +564,8 @@ Estimates and unchecked items
   bounds it"). At SS the derate and the kit's early and late pin
   capacitances on the clock path that a tile's flops and their boundary
   registers do not share keep every such pair above about 29 ps.
-- ``make signoff`` has not been run from a clean checkout end to end. Its
-  steps were run one by one on the build folders of ``tile-route-3`` and
-  ``array-route-5``.
+- No ``make signoff`` from a clean checkout has passed at both levels. The
+  first, ``clean-1``, signed off the tile and stopped in the top's setup
+  ECO. The top's figures here are those of ``array-route-5``, whose steps
+  ran one by one; routing on eight threads did not repeat that layout in
+  ``clean-1``.
