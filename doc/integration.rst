@@ -567,5 +567,5 @@ Estimates and unchecked items
 - No ``make signoff`` from a clean checkout has passed at both levels. The
   first, ``clean-1``, signed off the tile and stopped in the top's setup
   ECO. The top's figures here are those of ``array-route-5``, whose steps
-  ran one by one; routing on eight threads did not repeat that layout in
-  ``clean-1``.
+  ran one by one; the top's placement stage did not repeat that layout in
+  ``clean-1``, although its tile, floorplan and grid did.

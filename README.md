@@ -89,9 +89,12 @@ exact bound.
 
 - `make signoff` has not passed from a clean checkout, so the block is not
   signed off. Its first run, clean-1, signed off the tile and stopped in the
-  top's setup ECO on a name clash that array-route-5 had not met, since the
-  routed layout came out otherwise: routing on eight threads did not repeat
-  array-route-5, so the top of a clean run differs from the one recorded.
+  top's setup ECO on a name clash that array-route-5 had not met, since its
+  top came out otherwise. Its tile, and the top's floorplan and grid,
+  equal those of tile-route-3 and array-route-5 byte for byte; the top's
+  placement stage did not repeat (26,893 cells against 26,919 at the tree
+  stage's first legalization), so the top of a clean run differs from the
+  one recorded.
   Synthesis without a terminal type had twice waited for good inside ABC
   before that run; the flow now sets one. The gate-level idle power was
   not repeated on the current layouts.
