@@ -91,10 +91,11 @@ exact bound.
   signed off. Its first run, clean-1, signed off the tile and stopped in the
   top's setup ECO on a name clash that array-route-5 had not met, since its
   top came out otherwise. Its tile, and the top's floorplan and grid,
-  equal those of tile-route-3 and array-route-5 byte for byte; the top's
-  placement stage did not repeat (26,893 cells against 26,919 at the tree
-  stage's first legalization), so the top of a clean run differs from the
-  one recorded.
+  equal those of tile-route-3 and array-route-5 byte for byte; in the top's
+  placement stage, global placement repeated, but the resizer's design
+  repair buffered 849 nets where it had buffered 848 with the same inputs
+  and thread count, so the top of a clean run differs from the one
+  recorded.
   Synthesis without a terminal type had twice waited for good inside ABC
   before that run; the flow now sets one. The gate-level idle power was
   not repeated on the current layouts.
