@@ -252,3 +252,4 @@ Records
    ir_record
    boundary_skew
    array_route_6
+   clean_signoff_1
