@@ -66,6 +66,14 @@ modes.
    * - flat timing
      - fail: setup -16.3 ps at SS (``hit_valid`` to ``issue_hits[32]``),
        hold +8.7 ps at FF, boundary skew 94.2 ps at SS and 67.3 ps at FF
+   * - top sign-off
+     - SIGNOFF PASS fea_array, 28 passed: setup +3.5 ps at SS, hold
+       +13.1 ps at FF, 218.6 mW at virus power; the record check wrote 19
+       figures
+   * - IR maps
+     - pass: tile 0.348% (VDD) and 0.324% (VSS), top 1.633% and 1.305%
+   * - idle power, gate-level activity
+     - fail: 17.24% of sustained power, against 15%
    * - idle power, RTL activity on the final netlists
      - pass: 14.39% of sustained power; the clock network is 67.3% of idle
        cell power
@@ -74,5 +82,14 @@ modes.
        ``scan_in`` setup and hold 44.9 and 42.7 ps, better than the
        extracted netlist, over the 5 ps tolerance
 
-The top's sign-off run, the gate-level idle power and the IR maps had not
-ended when this record was written, and are not judged here.
+The second pass took 1 h 56 min and gave SIGNOFF PASS at both levels; of
+the project's steps, the gate-level idle power, flat timing and the
+hand-off read-back failed, and every other step passed. ``make signoff``
+failed on those three. Both sign-off runs wrote their figures into
+``runs/signoff.csv``, which now holds this build's: against
+``array-signoff-5`` the top's setup slack fell from +16.6 to +3.5 ps, under
+the specification's 10 ps of margin, and its hold slack from +14.9 to
++13.1 ps. The tile's figures are those of ``tile-signoff-3``.
+
+The block is not signed off: the second pass reused the stages of the first
+that its change did not touch, and three project steps fail.

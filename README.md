@@ -25,10 +25,16 @@ folder, THREADS=8), built the tile and signed it off (SIGNOFF PASS
 fea_tile), passed the tile's scan shift, the latency probe and the
 four-state run, and stopped in the top's setup ECO: the ECO had balanced the
 trunk halves with a buffer named like its net, and the timer could not read
-that net's parasitics (fixed in 7a85888). Every step of the top was then
-listed as not run. The boundary skew stays out of reach at SS on this clock
-structure (run record "Boundary skew of array-route-5 and what bounds it"),
-after three attempts. The tile of this commit
+that net's parasitics (fixed in 7a85888). Run again at 7a85888 in the same
+build folder, from the top's ECO on, it gave SIGNOFF PASS at both levels
+(SIGNOFF PASS fea_tile and fea_array), and every project step passed but
+three: the gate-level idle power (17.24% against 15%), flat timing and the
+hand-off read-back (run record "First clean sign-off run"). Its top's
+setup slack is +3.5 ps at SS, under the 10 ps margin, and `runs/signoff.csv`
+holds its figures. That second pass reused the stages of the first, so no
+run from an empty folder has passed yet. The boundary skew stays out of
+reach at SS on this clock structure (run record "Boundary skew of
+array-route-5 and what bounds it"), after three attempts. The tile of this commit
 passes the sign-off command (tile-signoff-3 on tile-route-3, run record
 "Tile clock tree with split gates"). The top was rebuilt on it with its tile
 gates on the regional roots of its clock trunk in array-route-5 (run record
