@@ -414,5 +414,12 @@ and 6 were rendered from ``build/signoff/fea_array.power/ir`` and
     make ir-record-maps IR_RECORD_RUN=build/signoff/fea_array.power IR_RECORD_NAME=fea_array_ir IR_RECORD_TAG=signoff_2 IR_RECORD_TITLE=array-signoff-2
     make ir-record-maps IR_RECORD_RUN=build/signoff/fea_tile IR_RECORD_NAME=fea_tile_ir IR_RECORD_TAG=signoff IR_RECORD_TITLE=tile-signoff
 
+The column boundary trees of ``array-route-6`` (commit f872dec) changed the
+top's clock buffers, but the layout was not kept and had no sign-off run, so
+it has no IR maps. The top of ``clean-1`` has the grid and tree structure of
+``array-route-5``; its sign-off read 1.633% (VDD) and 1.305% (VSS) at
+218.6 mW, against 1.64% and 1.30% on ``array-signoff-5`` (run record "First
+clean sign-off run"), and its maps were not added here.
+
 Not judged in any row: dynamic drop and electromigration. The SRAMs count as
 3 mW each with their Liberty power, so every drop of the top is an estimate.
