@@ -351,8 +351,12 @@ array on the final netlists and parasitics (``make flat-timing``) reads, on
 ``array-route-5`` with ``tile-route-3`` in the functional mode, +7.1 ps of
 setup slack at SS against +16.6 ps with the views, +8.7 ps of hold at FF,
 and boundary skew up to 73.4 ps against the specification's 30 ps, counted
-on every endpoint through the tile ports. On
-``array-route-4`` it read -0.1 ps, +4.6 ps and 89.9 ps. A flat chip-level
+on every endpoint through the tile ports (run ``flat-route5-all``, commit
+0cab518, run record "Boundary skew of array-route-5 and what bounds it"). On
+``array-route-4`` it read -0.1 ps, +4.6 ps and 89.9 ps. On the top of
+``clean-1`` (commit 7a85888) it read -16.3 ps of setup at SS on the
+``hit_valid`` port path, +8.7 ps of hold and 94.2 ps of boundary skew (run
+record "First clean sign-off run"). A flat chip-level
 analysis should expect the same.
 
 Scan

@@ -93,3 +93,38 @@ the specification's 10 ps of margin, and its hold slack from +14.9 to
 
 The block is not signed off: the second pass reused the stages of the first
 that its change did not touch, and three project steps fail.
+
+``build/signoff/summary.rpt`` of the second pass::
+
+    pass build of the top (log build/signoff/build-array.log)
+    pass signoff-tile (log build/signoff/signoff-tile.log)
+    pass signoff-array (log build/signoff/signoff-array.log)
+    FAIL idle-power-gate (log build/signoff/idle-power-gate.log)
+    FAIL flat-timing (log build/signoff/flat-timing.log)
+    pass scan-shift-array (log build/signoff/scan-shift-array.log)
+    pass scan-shift-tile (log build/signoff/scan-shift-tile.log)
+    pass idle-power (log build/signoff/idle-power.log)
+    pass slvt-final (log build/signoff/slvt-final.log)
+    pass ir-maps (log build/signoff/ir-maps.log)
+    pass latency (log build/signoff/latency.log)
+    pass xcheck (log build/signoff/xcheck.log)
+    pass array-check (log build/signoff/array-check.log)
+    FAIL handoff-check (log build/signoff/handoff-check.log)
+    SIGNOFF PASS fea_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fea_array: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Flat timing of the second pass (``build/analysis/flat_timing.rpt``)::
+
+    mode   corner clocks      setup_wns   setup_tns  hold_wns  hold_tns edge_setup edge_hold edge_skew
+    func   SS     propagated      -16.3      -252.9      26.4       0.0      213.4      76.9      94.2
+    func   FF     propagated      143.2         0.0       8.7       0.0      426.9      20.8      67.3
+    shift  SS     propagated      684.6         0.0      26.4       0.0     6896.7      75.0      94.2
+    shift  FF     propagated      808.9         0.0       8.7       0.0     7089.5      20.8      67.3
+
+Cause and fix of each stop: the hangs in synthesis came from ABC's prompt
+without a terminal type (fix 291aaf7: make exports ``TERM``); the first
+pass's stop came from a net named like its buffer (fix 7a85888). The top's
+lower setup slack against ``array-signoff-5`` (+3.5 against +16.6 ps) and
+its flat boundary skew (94.2 against 73.4 ps) follow from the layout that
+the resizer's design repair sent another way; no fix was tried.
+

@@ -219,6 +219,36 @@ table.
      - 0
      - 0
      - not read
+   * - clean-1, tile
+     - 291aaf7
+     - ``fea_tile``
+     - GDS, sign-off
+     - +32.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,046 (the sign-off's cell area)
+   * - clean-1, top, first pass
+     - 291aaf7
+     - ``fea_array``
+     - setup ECO, stopped (SPEF name clash)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 after the ECO
+     - not read
+   * - clean-1, top, second pass
+     - 7a85888
+     - ``fea_array``
+     - GDS, sign-off
+     - +3.5
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 4,790 (the sign-off's cell area, without tiles and SRAMs)
 
 Records
 -------
