@@ -35,9 +35,11 @@ TILE_GATE_CELL := ICGx4_ASAP7_75t_R
 TILE_CLUSTER_SIZE := 30
 TILE_CLUSTER_DIAMETER_UM := 20
 # Hold inside the tile reads a few picoseconds worse in flat timing of the array than alone, and
-# extraction took 3 ps more in tile-route-2, so hold is repaired with a margin of 15 ps for 10 ps
-# at sign-off.
-TILE_HOLD_MARGIN_PS := 15
+# routing and extraction take more: repaired with a margin of 15 ps at global routing, the tile of
+# tile-route-3 and of the first clean sign-off run read +8.1 ps at FF in its sign-off (a scan path),
+# and flat timing of array-route-5 +8.7 ps inside a tile. A margin of 22 ps aims at +15 ps alone and
+# at least +10 ps flat.
+TILE_HOLD_MARGIN_PS := 22
 
 # Short nets crowd M2 and M3 while M4 to M6 stay nearly empty, and detailed routing then spends
 # its passes on M2 line-end rules. Global routing keeps more of the lower layers free.

@@ -42,6 +42,13 @@ FLAT_NOMINAL ?=
 # FLAT_FLAGS passes options to the script, such as --evaluate to judge the logs of the last run again.
 FLAT_FLAGS ?=
 FLAT_OUT := $(ANALYSIS_BUILD)/flat_timing$(if $(FLAT_NOMINAL),_nominal)
+# The constraints of each mode and corner are the top's resolved hand-off SDC. Its port budgets count
+# from the register that the top's own timing session takes as reference at that corner, as the
+# sign-off's do. Read flat, the constraint file would measure the mean clock arrival over the tiles'
+# registers as well and count the budgets from another register: on the top of the first clean
+# sign-off run, the path from hit_valid to issue_hits[32] read -16.3 ps flat at SS against +3.5 ps at
+# the sign-off.
+FLAT_SDC ?= $(ARRAY_BUILD)/handoff/fea_array.$(1).{corner_lower}.sdc
 
 # IR maps of the last sign-off runs, at the supply of their typical corner
 IR_RUNS ?= build/signoff/fea_tile build/signoff/fea_array
@@ -70,7 +77,7 @@ flat-timing:
 	@mkdir -p $(ANALYSIS_BUILD)
 	set -o pipefail; status=0; $(PYTHON) scripts/flat_timing.py --top-netlist $(ARRAY_NETLIST) --top-spef $(ARRAY_SPEF) \
 	  --tile-netlist $(TILE_NETLIST) --tile-spef $(TILE_SPEF) \
-	  $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/fea_array.$(mode).sdc) \
+	  $(foreach mode,$(FLAT_MODES),--mode $(mode)=$(call FLAT_SDC,$(mode))) \
 	  $(addprefix --corner ,$(FLAT_CORNERS)) $(addprefix --macro-lib ,$(ARRAY_SRAM_LIBS)) \
 	  $(if $(filter ideal,$(FLAT_CLOCKS)),--ideal-clocks) --max-skew-ps $(FLAT_MAX_SKEW_PS) \
 	  $(if $(FLAT_NOMINAL),--nominal) --paths $(FLAT_PATHS) $(FLAT_FLAGS) \

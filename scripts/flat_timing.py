@@ -186,12 +186,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="fea_array")
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="may hold {corner}")
+    parser.add_argument("--top-spef", required=True, help="may hold {corner} or {corner_lower}")
     parser.add_argument("--tile-module", default="fea_tile")
     parser.add_argument("--tile-netlist", required=True)
-    parser.add_argument("--tile-spef", required=True, help="may hold {corner}")
+    parser.add_argument("--tile-spef", required=True, help="may hold {corner} or {corner_lower}")
     parser.add_argument("--tiles", type=int, default=8)
-    parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
+    parser.add_argument("--mode", action="append", required=True,
+                        help="NAME=SDC; the SDC may hold {corner} or {corner_lower}")
     parser.add_argument("--corner", action="append", required=True,
                         help="NAME; its liberty files come from the variable LIBS_NAME")
     parser.add_argument("--macro-lib", action="append", default=[])
@@ -220,14 +221,14 @@ def main():
     for mode in args.mode:
         if "=" not in mode:
             fail(f"--mode {mode}: expected NAME=SDC")
-        mode_name, sdc = mode.split("=", 1)
-        require(sdc)
+        mode_name, sdc_pattern = mode.split("=", 1)
         for corner in args.corner:
+            sdc = require(sdc_pattern.format(corner=corner, corner_lower=corner.lower()))
             libs = os.environ.get(f"LIBS_{corner}", "").split()
             if not libs:
                 fail(f"no liberty files in LIBS_{corner}")
-            top_spef = require(args.top_spef.format(corner=corner))
-            tile_spef = require(args.tile_spef.format(corner=corner))
+            top_spef = require(args.top_spef.format(corner=corner, corner_lower=corner.lower()))
+            tile_spef = require(args.tile_spef.format(corner=corner, corner_lower=corner.lower()))
             environment = dict(os.environ, FLAT_LIBS=" ".join(libs + args.macro_lib), FLAT_TOP=args.top,
                                FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=top_spef,
                                FLAT_TILE_MODULE=args.tile_module, FLAT_TILE_NETLIST=args.tile_netlist,

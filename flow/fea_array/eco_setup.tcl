@@ -47,6 +47,10 @@ tee -file $timing -append {report_worst_slack -min -digits 1}
 # is dropped. Repair notifies global routing of each change, which then takes up the wires of every
 # net on the cell (191 nets in a first version), so this session only finds the changes and writes
 # them to swaps.txt; eco_setup_apply.tcl makes them on the routed database in a session of its own.
+# Repair may only swap threshold flavours (-sequence vt_swap). With upsizing allowed as well, on the
+# top of the first clean sign-off run it spent nine of its moves on changes of size, which were then
+# dropped, and the sign-off read +3.5 ps at SS; with swaps alone, the same database reached +15.1 ps
+# here, with 97 swaps and none dropped.
 # The estimate's wire values are set only because repair needs them for its length limits; the
 # timing is the extracted one.
 set_layer_parasitics
@@ -58,7 +62,7 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
-repair_timing -setup -setup_margin $::env(ARRAY_SETUP_ECO_MARGIN_PS) -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin $::env(ARRAY_SETUP_ECO_MARGIN_PS) -sequence vt_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap -skip_last_gasp
 if {[dict size $masters] != [llength [$block getInsts]]} {
   error "eco_setup: repair added or removed cells"
