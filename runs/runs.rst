@@ -283,3 +283,4 @@ Records
    boundary_skew
    array_route_6
    clean_signoff_1
+   clean_1_analysis
