@@ -206,7 +206,21 @@ foreach miss $misses {
     incr skipped
     continue
   }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  # An output port is a terminal of the block, not a pin of a cell: its buffers go at its pin on
+  # the edge, and legalization moves them onto a row.
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin ne "NULL"} {
+    lassign [$db_pin getAvgXY] found x y
+  } else {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "eco: hold endpoint $name is neither a cell pin nor a port"
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+      error "eco: port $name has no pin shape"
+    }
+  }
   for {set stage 0} {$stage < $stages} {incr stage} {
     incr buffers
     insert_buffer -load_pins [list $name] -buffer_cell $buffer_cell \

@@ -48,8 +48,8 @@ tee -file $timing -append {report_worst_slack -min -digits 1}
 # net on the cell (191 nets in a first version), so this session only finds the changes and writes
 # them to swaps.txt; eco_setup_apply.tcl makes them on the routed database in a session of its own.
 # Repair may only swap threshold flavours (-sequence vt_swap). With upsizing allowed as well, on the
-# top of the first clean sign-off run it spent nine of its moves on changes of size, which were then
-# dropped, and the sign-off read +3.5 ps at SS; with swaps alone, the same database reached +15.1 ps
+# top of the first clean sign-off run it changed the size of seven cells, which were then dropped,
+# and the sign-off read +3.5 ps at SS; with swaps alone, the same database reached +15.1 ps
 # here, with 97 swaps and none dropped.
 # The estimate's wire values are set only because repair needs them for its length limits; the
 # timing is the extracted one.
