@@ -284,3 +284,4 @@ Records
    array_route_6
    clean_signoff_1
    clean_1_analysis
+   array_trial_7

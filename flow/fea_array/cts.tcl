@@ -550,7 +550,11 @@ proc branch_means {} {
   return $means
 }
 
+# step_estimate is the delay of one BUFx12 stage, which the region trees and the SRAM clocks take
+# below. Branches, leaves and port registers are delayed by chains of ARRAY_CLOCK_DELAY_CELL, whose
+# stage takes about ARRAY_CLOCK_DELAY_STEP_PS at SS.
 set step_estimate 25.0
+set branch_step $::env(ARRAY_CLOCK_DELAY_STEP_PS)
 set means [branch_means]
 set gate_depths [dict create]
 dict for {key pins} $branches {
@@ -563,7 +567,7 @@ set branch_stages 0
 proc delay_ahead_of {pin x y} {
   global branch_stages
   incr branch_stages
-  insert_buffer -load_pins [list $pin] -buffer_cell $::env(CLOCK_ROOT_BUFFER) -location [list [um $x] [um $y]] \
+  insert_buffer -load_pins [list $pin] -buffer_cell $::env(ARRAY_CLOCK_DELAY_CELL) -location [list [um $x] [um $y]] \
     -buffer_name clk_branch_delay_$branch_stages -net_name clk_branch_delay_$branch_stages
 }
 for {set depth 0} {$depth <= $deepest} {incr depth} {
@@ -574,7 +578,7 @@ for {set depth 0} {$depth <= $deepest} {incr depth} {
     }
     set gate [$block findInst $key]
     lassign [[$gate findITerm CLK] getAvgXY] found x y
-    set stages [expr {int(round(($target - [dict get $means $key]) / $step_estimate))}]
+    set stages [expr {int(round(($target - [dict get $means $key]) / $branch_step))}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
       delay_ahead_of $key/CLK $x $y
     }
@@ -606,7 +610,7 @@ set means [branch_means]
 set sorted [lsort -real [dict values $means]]
 set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
 dict for {key mean} $means {
-  set stages [expr {int(round(($target - $mean) / $step_estimate))}]
+  set stages [expr {int(round(($target - $mean) / $branch_step))}]
   if {$stages <= 0} {
     continue
   }
@@ -811,10 +815,10 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign $entry key late
     set input [lindex [signal_inputs [$block findInst $key]] 0]
     lassign [$input getAvgXY] found x y
-    set stages [expr {max(1, int(round(-$late / $step_estimate)))}]
+    set stages [expr {max(1, int(round(-$late / $branch_step)))}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
       incr port_delays
-      insert_buffer -load_pins [list $key/[[$input getMTerm] getName]] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+      insert_buffer -load_pins [list $key/[[$input getMTerm] getName]] -buffer_cell $::env(ARRAY_CLOCK_DELAY_CELL) \
         -location [list [um $x] [um $y]] -buffer_name clk_port_delay_$port_delays -net_name clk_port_delay_$port_delays
     }
     incr moved
