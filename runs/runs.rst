@@ -285,3 +285,4 @@ Records
    clean_signoff_1
    clean_1_analysis
    array_trial_7
+   clean_signoff_2

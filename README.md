@@ -20,28 +20,23 @@ edge.*
 
 The block is not signed off yet. It is signed off when one `make signoff`
 from a clean checkout gives SIGNOFF PASS at both levels and every project
-script passes. The first such run, clean-1 (commit 291aaf7, an empty build
-folder, THREADS=8), built the tile and signed it off (SIGNOFF PASS
-fea_tile), passed the tile's scan shift, the latency probe and the
-four-state run, and stopped in the top's setup ECO: the ECO had balanced the
-trunk halves with a buffer named like its net, and the timer could not read
-that net's parasitics (fixed in 7a85888). Run again at 7a85888 in the same
-build folder, from the top's ECO on, it gave SIGNOFF PASS at both levels
-(SIGNOFF PASS fea_tile and fea_array), and every project step passed but
-three: the gate-level idle power (17.24% against 15%), flat timing and the
-hand-off read-back (run record "First clean sign-off run"). Its top's
-setup slack is +3.5 ps at SS, under the 10 ps margin, and `runs/signoff.csv`
-holds its figures. That second pass reused the stages of the first, so no
-run from an empty folder has passed yet. The boundary skew stays out of
-reach at SS on this clock structure (run record "Boundary skew of
-array-route-5 and what bounds it"), after three attempts. The tile of this commit
-passes the sign-off command (tile-signoff-3 on tile-route-3, run record
-"Tile clock tree with split gates"). The top was rebuilt on it with its tile
-gates on the regional roots of its clock trunk in array-route-5 (run record
-"Top with the tile gates on the regional roots"), and passes the sign-off
-command with 10 ps of margin (array-signoff-5, run record "Top sign-off,
-fifth run"). Flat timing of both levels still fails, and
-signoff/pending lists every open item with its figure.
+script passes. No such run has passed. The second, clean-2 (commit 44e6b93,
+an empty build folder, THREADS=8), signed off the tile with the margin
+(SIGNOFF PASS fea_tile, +37.9 ps setup at SS and +15.5 ps hold at FF) and
+stopped in the top's hold ECO on an output-port endpoint (fixed in 0616b67).
+Run again in the same folder from the ECO on, the top failed the sign-off
+command on one M2 short that the ECO's router had left after four passes
+(the router has 19 since ba10703), with +6.8 ps setup at SS and +12.4 ps
+hold at FF; the gate-level idle power (15.20% against 15%), flat timing and
+the hand-off read-back failed, and every other project step passed (run
+record "Second clean sign-off run"). The first run, clean-1, passed the
+command at both levels only in a second pass of its folder (run record
+"First clean sign-off run"). The top's clock delay chains are now built of
+BUFx2, which brought the gate-level idle power to 12.82% in array-trial-7
+(run record "Top with BUFx2 delay chains"); no clean run has measured it
+yet. The boundary skew stays out of reach at SS on this clock structure
+after three attempts (run record "Boundary skew of array-route-5 and what
+bounds it"), and signoff/pending lists every open item with its figure.
 
 ## RTL freeze
 
