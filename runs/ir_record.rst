@@ -45,6 +45,14 @@ the first IR analysis and have no IR figures.
      - 0.35% (2.44 mV)
      - 0.32% (2.27 mV)
      - 0.4%, passes
+   * - 9
+     - Hold margin of repair 22 ps, 6,446 hold buffers; tree and grid as
+       in row 7
+     - ``clean-3``, ba10703, tile sign-off of that run
+     - 14.98 mW
+     - 0.35% (2.44 mV)
+     - 0.34% (2.35 mV)
+     - 0.4%, passes
 
 .. list-table:: Top
    :header-rows: 1
@@ -163,6 +171,11 @@ flow's final timing reports, as the run records give them, for the others.
      - +143.6 / +14.9
      - +685.3 / +25.4
      - +809.8 / +14.9
+   * - 9
+     - +37.9 / +40.0
+     - +306.3 / +15.5
+     - +3,860.8 / +40.0
+     - +4,200.3 / +15.5
 
 The maps are drawn by ``scripts/ir_map.py`` from a run's ir output, each on
 its own colour scale from zero to its worst drop. A sign-off run writes its
@@ -397,6 +410,40 @@ the tiles' views (``make array-final-report``).
      - .. image:: images/fea_array_ir_vss_signoff_4.png
      - .. image:: images/fea_array_ir_vss_signoff_5.png
 
+9. Tile hold margin of the closing runs
+--------------------------------------
+
+The tile of ``clean-2`` and ``clean-3`` repairs hold to 22 ps on the global
+routing estimate, where ``tile-route-3`` repaired to 15 ps, so that 7 ps of
+extraction still leaves the specification's 10 ps. Repair inserted 6,446
+hold buffers (3,523 at 15 ps in ``clean-1``) and the tile holds 40,680
+cells. The clock tree is built as in row 7, with 163 clock buffers, and
+the grid is unchanged, so this row records a change of the data paths
+only. The two runs built the same tile from the same commit of the tile's
+flow; the figures are those of ``clean-3``'s tile sign-off, which passed
+every check::
+
+    drop/VDD pass 0.34914 % (at most 0.4), 2.44 mV at clkbuf_leaf_8_clk_regs (24.948, 27.27)
+    drop/VSS pass 0.33571 % (at most 0.4), 2.35 mV at clkbuf_leaf_8_clk_regs (24.948, 27)
+
+Virus power rose from 14.68 to 14.98 mW with the hold buffers, and the VSS
+drop from 0.32% to 0.34%, at the same leaf buffer. The timing row gives the
+tile's final reports of ``clean-3`` (``build/fea_tile/report/summary.rpt``),
+whose SS setup and FF hold equal the sign-off's slack items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Before, ``tile-signoff-3``
+     - After, ``clean-3``
+   * - VDD
+     - .. image:: images/fea_tile_ir_vdd_signoff_3.png
+     - .. image:: images/fea_tile_ir_vdd_clean_3.png
+   * - VSS
+     - .. image:: images/fea_tile_ir_vss_signoff_3.png
+     - .. image:: images/fea_tile_ir_vss_clean_3.png
+
 Maps not rendered
 -----------------
 
@@ -407,12 +454,15 @@ stand at the size at which they were made. The output of the tile's first
 sign-off run was replaced by that of its repeated run, which gives the same
 figures and is the source of the tile's maps here. The small maps of rows 4
 and 6 were rendered from ``build/signoff/fea_array.power/ir`` and
-``build/signoff/fea_array/ir``, and those of row 1 from
-``build/signoff/fea_tile/ir``::
+``build/signoff/fea_array/ir``, and those of rows 1 and 9 from
+``build/signoff/fea_tile/ir`` of their runs. Row 9's were drawn by
+``scripts/ir_map.py`` with the arguments of the last line, while the run's
+``make signoff`` still went on in the same checkout::
 
     make ir-record-maps IR_RECORD_RUN=build/signoff/fea_array IR_RECORD_NAME=fea_array_ir IR_RECORD_TAG=signoff_4 IR_RECORD_TITLE=array-signoff-4
     make ir-record-maps IR_RECORD_RUN=build/signoff/fea_array.power IR_RECORD_NAME=fea_array_ir IR_RECORD_TAG=signoff_2 IR_RECORD_TITLE=array-signoff-2
     make ir-record-maps IR_RECORD_RUN=build/signoff/fea_tile IR_RECORD_NAME=fea_tile_ir IR_RECORD_TAG=signoff IR_RECORD_TITLE=tile-signoff
+    make ir-record-maps IR_RECORD_RUN=build/signoff/fea_tile IR_RECORD_NAME=fea_tile_ir IR_RECORD_TAG=clean_3 IR_RECORD_TITLE=clean-3
 
 The column boundary trees of ``array-route-6`` (commit f872dec) changed the
 top's clock buffers, but the layout was not kept and had no sign-off run, so
