@@ -286,3 +286,4 @@ Records
    clean_1_analysis
    array_trial_7
    clean_signoff_2
+   clean_signoff_3

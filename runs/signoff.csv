@@ -24,15 +24,15 @@ fea_tile,bench_idle_end_ns,7844.12
 fea_tile,bench_idle_start_ns,7243.81
 fea_tile,bench_sustained_end_ns,7751.26
 fea_tile,bench_sustained_start_ns,6637.86
-fea_tile,cell_area_um2,5045.83
+fea_tile,cell_area_um2,5257.55
 fea_tile,core_area_um2,8406.83
 fea_tile,die_area_um2,8809.24
 fea_tile,excepted_endpoints,0
 fea_tile,exceptions,2
-fea_tile,hold_slack_ns,0.008149
+fea_tile,hold_slack_ns,0.015456
 fea_tile,period_ns,0.9375
-fea_tile,power_mw,14.6795
-fea_tile,setup_slack_ns,0.032444
+fea_tile,power_mw,14.9828
+fea_tile,setup_slack_ns,0.037929
 fea_tile,synth_cells,34841
 fea_tile,timed_endpoints,20346
-fea_tile,wire_length_um,191139
+fea_tile,wire_length_um,194649

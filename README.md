@@ -20,7 +20,12 @@ edge.*
 
 The block is not signed off yet. It is signed off when one `make signoff`
 from a clean checkout gives SIGNOFF PASS at both levels and every project
-script passes. No such run has passed. The second, clean-2 (commit 44e6b93,
+script passes. No such run has passed. The latest, clean-3 (commit ba10703, an empty build
+folder, THREADS=8), signed off the tile (SIGNOFF PASS fea_tile, +37.9 ps
+setup at SS and +15.5 ps hold at FF) and passed its scan shift, the latency
+probe and the four-state run; the top's hold ECO then stopped in its router
+with DRT-1231, a pin without an access point, whose cause is open, so no
+step of the top ran (run record "Third clean sign-off run"). The second, clean-2 (commit 44e6b93,
 an empty build folder, THREADS=8), signed off the tile with the margin
 (SIGNOFF PASS fea_tile, +37.9 ps setup at SS and +15.5 ps hold at FF) and
 stopped in the top's hold ECO on an output-port endpoint (fixed in 0616b67).
@@ -52,7 +57,7 @@ from a report, a review or a failing test, written in its commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +32.4 ps setup at SS, +8.1 ps hold at FF (short of the margin), routed and extracted; sign-off slack passes | tile-route-3, tile-signoff-3 | aca4282 |
+| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +37.9 ps setup at SS, +15.5 ps hold at FF, routed and extracted, SIGNOFF PASS (+32.4 ps and +8.1 ps in tile-route-3) | tile sign-off of clean-3 (the same tile in clean-2) | ba10703 |
 | Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +16.6 ps setup and +17.8 ps output setup at SS, +14.9 ps hold at FF, with the tiles' views; flat +7.1 ps setup and +8.7 ps hold (short of the margin). The top of clean-1 (second pass): +3.5 ps setup at SS (short of the margin) and +13.1 ps hold at FF, SIGNOFF PASS; flat -16.3 ps setup at SS (port path `hit_valid`), +8.7 ps hold | array-route-5, array-signoff-5, `make flat-timing`; clean-1 | b446a47; 7a85888 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
@@ -64,13 +69,14 @@ from a report, a review or a failing test, written in its commit.
 | Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
-| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.64% (VDD) and 1.30% (VSS) at 218.3 mW; 2.49% and 2.04% at 1.25 x virus power. clean-1: tile 0.348% and 0.324%, top 1.633% and 1.305% at 218.6 mW | tile-signoff-3, array-signoff-5, runs/ir_record.rst; clean-1 | aca4282, b446a47; 7a85888 |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.64% (VDD) and 1.30% (VSS) at 218.3 mW; 2.49% and 2.04% at 1.25 x virus power. clean-1: tile 0.348% and 0.324%, top 1.633% and 1.305% at 218.6 mW. clean-3: tile 0.349% and 0.336% at 14.98 mW | tile-signoff-3, array-signoff-5, runs/ir_record.rst; clean-1; clean-3 | aca4282, b446a47; 7a85888; ba10703 |
 | Idle power | at most 15% of full load | 17.24% on the final netlists of clean-1, fails (gate-level activity, standard cells); the RTL-activity estimate on the same netlists reads 14.39%, the clock network 67.3% of idle cell power. On array-route-4 and tile-route-2: 15.92% (22.17 mW idle against 139.25 mW sustained) and 12.60% | `make idle-power-gate` and `make idle-power` in clean-1; the same on array-route-4 and tile-route-2 | 7a85888; 3359b1f |
 | Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-5 and tile-route-3, and in clean-1 | 3359b1f, 7a85888 |
 | Boundary skew | 30 ps at every tile boundary | 73.4 ps at SS and 63.9 ps at FF on every endpoint through the tile ports of array-route-5, fails (61.2 and 57.7 ps on the 50 paths of least slack; 89.9 ps on array-route-4; 97.3 ps with column boundary trees, array-route-6, not kept; 94.2 ps on the top of clean-1); at SS no balance can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` (runs flat-route5-all, flat-route5-nominal); array-route-6; clean-1 | 0cab518 on the layouts of b446a47 and aca4282; f872dec; 7a85888 |
 
-The tile draws 14.68 mW at TT over the virus run's sustained window, by the
-sign-off's power check on the extracted final netlist (tile-signoff-3).
+The tile draws 14.98 mW at TT over the virus run's sustained window, by the
+sign-off's power check on the extracted final netlist (clean-3; 14.68 mW in
+tile-signoff-3, before the hold margin of 22 ps).
 
 Cell counts: the tile synthesizes to 34,841 cells and holds 37,785 in its
 final netlist with scan, the clock tree and repair buffers (tile-route-3). The top without
