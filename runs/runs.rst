@@ -249,6 +249,66 @@ table.
      - 0
      - 0
      - 4,790 (the sign-off's cell area, without tiles and SRAMs)
+   * - trial-7 (trial, not kept)
+     - 44e6b93 with the change of f2cb50c
+     - ``fea_array``
+     - final report
+     - +14.8
+     - not read
+     - +14.5 (FF)
+     - not read
+     - not read
+     - not read
+   * - clean-2, tile
+     - 44e6b93
+     - ``fea_tile``
+     - GDS, sign-off
+     - +37.9
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - not kept
+   * - clean-2, top, first pass
+     - 44e6b93
+     - ``fea_array``
+     - hold ECO, stopped (output-port endpoint)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 after routing
+     - not read
+   * - clean-2, top, second pass
+     - 0616b67
+     - ``fea_array``
+     - GDS, sign-off fails (one M2 short)
+     - +6.8
+     - not read
+     - +12.4 (FF)
+     - 0
+     - 1 after the ECO
+     - not read
+   * - clean-3, tile
+     - ba10703
+     - ``fea_tile``
+     - GDS, sign-off
+     - +37.9
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 5,258 (the sign-off's cell area)
+   * - clean-3, top
+     - ba10703
+     - ``fea_array``
+     - hold ECO, stopped (DRT-1231)
+     - -7.8 at global routing
+     - not read
+     - not read
+     - 0
+     - 0 after routing
+     - not read
 
 Records
 -------

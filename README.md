@@ -37,8 +37,8 @@ the hand-off read-back failed, and every other project step passed (run
 record "Second clean sign-off run"). The first run, clean-1, passed the
 command at both levels only in a second pass of its folder (run record
 "First clean sign-off run"). The top's clock delay chains are now built of
-BUFx2, which brought the gate-level idle power to 12.82% in array-trial-7
-(run record "Top with BUFx2 delay chains"); no clean run has measured it
+BUFx2, which brought the gate-level idle power to 12.82% in trial-7
+(44e6b93 with the change of f2cb50c, run record "Top with BUFx2 delay chains"); no clean run has measured it
 yet. The boundary skew stays out of reach at SS on this clock structure
 after three attempts (run record "Boundary skew of array-route-5 and what
 bounds it"), and signoff/pending lists every open item with its figure.
@@ -58,7 +58,7 @@ from a report, a review or a failing test, written in its commit.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +37.9 ps setup at SS, +15.5 ps hold at FF, routed and extracted, SIGNOFF PASS (+32.4 ps and +8.1 ps in tile-route-3) | tile sign-off of clean-3 (the same tile in clean-2) | ba10703 |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +16.6 ps setup and +17.8 ps output setup at SS, +14.9 ps hold at FF, with the tiles' views; flat +7.1 ps setup and +8.7 ps hold (short of the margin). The top of clean-1 (second pass): +3.5 ps setup at SS (short of the margin) and +13.1 ps hold at FF, SIGNOFF PASS; flat -16.3 ps setup at SS (port path `hit_valid`), +8.7 ps hold | array-route-5, array-signoff-5, `make flat-timing`; clean-1 | b446a47; 7a85888 |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +16.6 ps setup and +17.8 ps output setup at SS, +14.9 ps hold at FF, with the tiles' views; flat +7.1 ps setup and +8.7 ps hold (short of the margin). The top of clean-1 (second pass): +3.5 ps setup at SS (short of the margin) and +13.1 ps hold at FF, SIGNOFF PASS; flat -16.3 ps setup at SS (port path `hit_valid`), +8.7 ps hold. The top of clean-2 (second pass): +6.8 ps setup at SS and +12.4 ps hold at FF, sign-off fails on one short; flat +6.9 ps setup and +12.4 ps hold | array-route-5, array-signoff-5, `make flat-timing`; clean-1; clean-2 | b446a47; 7a85888; 0616b67 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
@@ -70,9 +70,9 @@ from a report, a review or a failing test, written in its commit.
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
 | Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.64% (VDD) and 1.30% (VSS) at 218.3 mW; 2.49% and 2.04% at 1.25 x virus power. clean-1: tile 0.348% and 0.324%, top 1.633% and 1.305% at 218.6 mW. clean-3: tile 0.349% and 0.336% at 14.98 mW | tile-signoff-3, array-signoff-5, runs/ir_record.rst; clean-1; clean-3 | aca4282, b446a47; 7a85888; ba10703 |
-| Idle power | at most 15% of full load | 17.24% on the final netlists of clean-1, fails (gate-level activity, standard cells); the RTL-activity estimate on the same netlists reads 14.39%, the clock network 67.3% of idle cell power. On array-route-4 and tile-route-2: 15.92% (22.17 mW idle against 139.25 mW sustained) and 12.60% | `make idle-power-gate` and `make idle-power` in clean-1; the same on array-route-4 and tile-route-2 | 7a85888; 3359b1f |
+| Idle power | at most 15% of full load | 17.24% on the final netlists of clean-1, fails (gate-level activity, standard cells); the RTL-activity estimate on the same netlists reads 14.39%, the clock network 67.3% of idle cell power. On array-route-4 and tile-route-2: 15.92% (22.17 mW idle against 139.25 mW sustained) and 12.60% | `make idle-power-gate` and `make idle-power` in clean-1; the same on array-route-4 and tile-route-2; clean-2 gate-level 15.20% (fails), trial-7 12.82% with BUFx2 delay chains | 7a85888; 3359b1f; 0616b67; 44e6b93 with the change of f2cb50c |
 | Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-5 and tile-route-3, and in clean-1 | 3359b1f, 7a85888 |
-| Boundary skew | 30 ps at every tile boundary | 73.4 ps at SS and 63.9 ps at FF on every endpoint through the tile ports of array-route-5, fails (61.2 and 57.7 ps on the 50 paths of least slack; 89.9 ps on array-route-4; 97.3 ps with column boundary trees, array-route-6, not kept; 94.2 ps on the top of clean-1); at SS no balance can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` (runs flat-route5-all, flat-route5-nominal); array-route-6; clean-1 | 0cab518 on the layouts of b446a47 and aca4282; f872dec; 7a85888 |
+| Boundary skew | 30 ps at every tile boundary | 73.4 ps at SS and 63.9 ps at FF on every endpoint through the tile ports of array-route-5, fails (61.2 and 57.7 ps on the 50 paths of least slack; 89.9 ps on array-route-4; 97.3 ps with column boundary trees, array-route-6, not kept; 94.2 ps on the top of clean-1; 114.6 ps at SS and 98.9 ps at FF on clean-2); at SS no balance can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` (runs flat-route5-all, flat-route5-nominal); array-route-6; clean-1; clean-2 | 0cab518 on the layouts of b446a47 and aca4282; f872dec; 7a85888; 0616b67 |
 
 The tile draws 14.98 mW at TT over the virus run's sustained window, by the
 sign-off's power check on the extracted final netlist (clean-3; 14.68 mW in
