@@ -59,6 +59,8 @@ ARRAY_ROUTE_END_ITER := 19
 # passes, it left one M2 short of a hold buffer in clean-2, which the sign-off's routing and LVS
 # checks failed; it now has the routing stage's cap.
 ARRAY_ECO_END_ITER := 19
+# sessions of the ECO's router, each started again after a pin without access point
+ARRAY_ECO_ROUTE_ATTEMPTS := 6
 # the setup ECO aims this far above zero on the extracted wires
 ARRAY_SETUP_ECO_MARGIN_PS := 15
 # drives a long wire in place of a gate that is over its capacitance limit on the routed layout
@@ -106,7 +108,7 @@ ARRAY_CTS_SETTINGS := $(ARRAY_CORNER_SETTINGS) DONT_USE MIN_ROUTING_LAYER ARRAY_
 export ARRAY_RTL ARRAY_TILE_LEF ARRAY_TILE_LIB_SS ARRAY_TILE_LIB_FF ARRAY_SRAM_LEFS ARRAY_SRAM_LIBS ARRAY_BLACKBOXES
 export ARRAY_SETUP_MARGIN_PS ARRAY_TILE_HOLD_MARGIN_PS ARRAY_CLOCK_TRIM_BUFFERS ARRAY_CLOCK_DELAY_CELL ARRAY_CLOCK_DELAY_STEP_PS
 export ARRAY_CHANNEL_UM ARRAY_PIN_CHANNEL_UM ARRAY_SHARED_PIN_CHANNEL_UM ARRAY_HALO_UM ARRAY_PIN_STRAP_CLEARANCE_UM
-export ARRAY_SETUP_ECO_MARGIN_PS ARRAY_SLEW_MARGIN_PCT ARRAY_ROUTE_END_ITER ARRAY_ECO_END_ITER ARRAY_ECO_DRIVE_BUFFER ARRAY_LAYER_ADJUSTMENT ARRAY_SRAM_HOLD_MARGIN_PS ARRAY_TILE_GATE_CELL ARRAY_HOLD_MARGIN_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_PORT_SKEW_PS ARRAY_MAX_ROUTING_LAYER ARRAY_MAX_SUPPLY_LAYER ARRAY_BUMP_PITCH_UM ARRAY_BUMP_SIZE_UM ARRAY_PLACE_DENSITY
+export ARRAY_SETUP_ECO_MARGIN_PS ARRAY_SLEW_MARGIN_PCT ARRAY_ROUTE_END_ITER ARRAY_ECO_END_ITER ARRAY_ECO_ROUTE_ATTEMPTS ARRAY_ECO_DRIVE_BUFFER ARRAY_LAYER_ADJUSTMENT ARRAY_SRAM_HOLD_MARGIN_PS ARRAY_TILE_GATE_CELL ARRAY_HOLD_MARGIN_PS ARRAY_HOLD_BUFFER ARRAY_HOLD_STEP_PS ARRAY_GATE_SPAN_UM ARRAY_SRAM_LEAD_PS ARRAY_PORT_SKEW_PS ARRAY_MAX_ROUTING_LAYER ARRAY_MAX_SUPPLY_LAYER ARRAY_BUMP_PITCH_UM ARRAY_BUMP_SIZE_UM ARRAY_PLACE_DENSITY
 
 array_env := BUILD_DIR=$(ARRAY_BUILD) SDC=$(ARRAY_SDC) SCAN_CHAINS='$(ARRAY_SCAN_CHAINS)' \
   SCAN_MAX_LENGTH=$(ARRAY_SCAN_MAX_LENGTH)
@@ -177,10 +179,33 @@ $(ARRAY_BUILD)/route/fea_array.spef: $(ARRAY_BUILD)/route/fea_array.odb flow/fea
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/eco/inputs.sha,\
   $(ARRAY_BUILD)/route/fea_array.odb $(ARRAY_BUILD)/route/fea_array.spef flow/fea_array/eco.tcl \
+  flow/fea_array/eco_route.tcl \
   flow/fea_array/corners.tcl flow/fea_array/clock_halves.tcl flow/fea_array/tile_edges.tcl $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER \
-  ARRAY_ECO_DRIVE_BUFFER))
+  ARRAY_ECO_DRIVE_BUFFER ARRAY_ECO_ROUTE_ATTEMPTS))
+# The edits end with global routing (eco/placed.odb, guides included); the router then runs in
+# sessions of its own. One that stops on DRT-1231, a pin without access point, is started again
+# with that pin listed in eco/access_pins.txt, whose net then loses its wires and is routed anew
+# (see eco_route.tcl). Any other failure, a pin seen twice, or running out of attempts fails the
+# stage.
 $(ARRAY_BUILD)/eco/fea_array.odb: $(ARRAY_BUILD)/eco/inputs.sha
 	$(call openroad,$(ARRAY_BUILD)/eco/eco.log,flow/fea_array/eco.tcl,$(array_env))
+	@rm -f $(ARRAY_BUILD)/eco/access_pins.txt
+	@for attempt in $$(seq 1 $(ARRAY_ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(ARRAY_BUILD)/eco/route_$$attempt.log; \
+	  echo "openroad flow/fea_array/eco_route.tcl > $$log"; \
+	  if env $(array_env) /usr/bin/time -f '%e s, %M kB' -o $$log.time \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/fea_array/eco_route.tcl > $$log 2>&1; then \
+	    if grep '\[WARNING STA-' $$log; then echo "failed: timer warnings in $$log"; exit 1; fi; \
+	    echo "  done in $$(cat $$log.time)"; exit 0; \
+	  fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log | head -n 1); \
+	  if [ -z "$$pin" ]; then tail -n 30 $$log; echo "failed: flow/fea_array/eco_route.tcl, see $$log"; exit 1; fi; \
+	  if [ -f $(ARRAY_BUILD)/eco/access_pins.txt ] && grep -qxF -- "$$pin" $(ARRAY_BUILD)/eco/access_pins.txt; then \
+	    echo "failed: pin $$pin has no access point again, see $$log"; exit 1; fi; \
+	  printf '%s\n' "$$pin" >> $(ARRAY_BUILD)/eco/access_pins.txt; \
+	  echo "  stopped on pin $$pin without access point: its net is routed again"; \
+	done; \
+	echo "failed: the ECO's router stopped on pins without access point $(ARRAY_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
 # setup ECO on the layout after the hold ECO: cell sizes alone, on its extracted wires
 $(ARRAY_BUILD)/eco/fea_array.spef: $(ARRAY_BUILD)/eco/fea_array.odb flow/fea_array/extract.tcl

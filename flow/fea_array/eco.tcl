@@ -281,15 +281,6 @@ foreach net [lsort -unique [concat $touched $clock_touched]] {
   }
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(ARRAY_ECO_END_ITER)
-# The router's count of what it left, for the log; the final report repeats it and the sign-off's
-# routing check judges the layout.
-set left 0
-set file [open $out/drc.rpt]
-while {[gets $file line] >= 0} {
-  if {[string match "violation type*" $line]} { incr left }
-}
-close $file
-puts "eco: the router left $left violations"
-
-write_db $out/fea_array.odb
+# The guides are kept in the database, so the router runs in a session of its own
+# (eco_route.tcl), which can be started again from here.
+write_db $out/placed.odb
