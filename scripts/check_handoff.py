@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Reads a level's hand-off files back in plain sta sessions: every SDC file on the netlist, and the
-port timing of the Liberty view against the extracted netlist under the hand-off SDC, and of that SDC
-against the project's constraints."""
+port timing of the late and early Liberty views, read as one pair, against the extracted netlist under
+the hand-off SDC, and of that SDC against the project's constraints."""
 
 import argparse
 import os
@@ -51,10 +51,11 @@ def wrapper(netlist, design, path):
     Path(path).write_text("\n".join(text) + "\n")
 
 
-def session(log, libs, netlist, top, sdc, spef="", db="", report_ports=True):
+def session(log, libs, netlist, top, sdc, spef="", db="", report_ports=True, late=(), early=()):
     """A plain sta session, or an OpenROAD one on the final database with the project's constraints."""
     environment = dict(os.environ, LIBS=" ".join(libs), NETLIST=netlist, TOP=top, SPEF=spef, SDC=sdc, DB=db,
-                       SOURCE_CONSTRAINTS="1" if db else "0", REPORT_PORTS="1" if report_ports else "0")
+                       SOURCE_CONSTRAINTS="1" if db else "0", REPORT_PORTS="1" if report_ports else "0",
+                       LATE_LIBS=" ".join(late), EARLY_LIBS=" ".join(early))
     tool = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit"] if db else \
         ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit"]
     with open(log, "w") as stream:
@@ -136,7 +137,8 @@ def main():
     blocks = arguments.block_libs.split()
     netlist = require(handoff / f"{design}.v")
     spef = require(handoff / f"{design}.spef")
-    view = require(handoff / f"{design}_{arguments.corner}.lib")
+    late = require(handoff / f"{design}_{arguments.corner}_late.lib")
+    early = require(handoff / f"{design}_{arguments.corner}_early.lib")
     sdc = require(handoff / f"{design}.{arguments.mode}.{arguments.corner}.sdc")
     for path in kit + macros + blocks + [arguments.source_sdc, arguments.db]:
         require(path)
@@ -164,10 +166,12 @@ def main():
     runs = {
         "source": (netlist_libs, netlist, design, arguments.source_sdc, spef, arguments.db),
         "handoff": (netlist_libs, netlist, design, sdc, spef),
-        "view": (kit + macros + [view], str(top), f"{design}_view", sdc),
+        "view": (kit + macros, str(top), f"{design}_view", sdc),
     }
+    pairs = {"view": {"late": [late], "early": [early]}}
     with ThreadPoolExecutor(arguments.threads) as pool:
-        jobs = {name: pool.submit(session, work / f"ports_{name}.log", *run) for name, run in runs.items()}
+        jobs = {name: pool.submit(session, work / f"ports_{name}.log", *run, **pairs.get(name, {}))
+                for name, run in runs.items()}
         results = {}
         for name, job in jobs.items():
             log = work / f"ports_{name}.log"
@@ -180,9 +184,9 @@ def main():
             raise CheckError(f"port groups differ between sessions: {sorted(names ^ set(groups))} in {name}")
 
     header = (f"{'group':16} {'dir':6} {'check':5} {'database, project SDC':>22} {'netlist, hand-off':>18} "
-              f"{'view, hand-off':>15} {'SDC diff':>9} {'view diff':>10}")
+              f"{'views, hand-off':>16} {'SDC diff':>9} {'view diff':>10}")
     lines += ["", f"{design} {arguments.mode} at {arguments.corner.upper()}, worst slack in ps; the SDC difference is "
-              "the hand-off SDC's slack less the project's, the view difference the view's less the netlist's", header]
+              "the hand-off SDC's slack less the project's, the view difference the views' less the netlist's", header]
     worst = {"sdc": (0.0, ""), "view": (0.0, "")}
     failures = []
     for group in sorted(names):
@@ -198,11 +202,11 @@ def main():
                 if abs(value) > limit:
                     failures.append(f"{label}: {kind} difference {value:+.2f} ps over {limit} ps")
             lines.append(f"{group:16} {results['source'][group]['direction']:6} {check:5} {number(source):>22} "
-                         f"{number(handed):>18} {number(viewed):>15} {sdc_difference:+9.2f} {view_difference:+10.2f}")
+                         f"{number(handed):>18} {number(viewed):>16} {sdc_difference:+9.2f} {view_difference:+10.2f}")
     lines += ["",
               f"worst difference, hand-off SDC against the project's: {worst['sdc'][0]:+.2f} ps ({worst['sdc'][1]}),"
               f" tolerance {arguments.sdc_tolerance} ps",
-              f"worst difference, Liberty view against netlist: {worst['view'][0]:+.2f} ps ({worst['view'][1]}),"
+              f"worst difference, Liberty views against netlist: {worst['view'][0]:+.2f} ps ({worst['view'][1]}),"
               f" tolerance {arguments.tolerance} ps"]
     lines += [f"over tolerance: {failure}" for failure in failures]
     lines.append(f"{'FAIL' if failures else 'PASS'} check_handoff {design}")

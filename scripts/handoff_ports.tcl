@@ -1,6 +1,12 @@
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+foreach lib $::env(LATE_LIBS) {
+  read_liberty -max $lib
+}
+foreach lib $::env(EARLY_LIBS) {
+  read_liberty -min $lib
+}
 if {$::env(DB) ne ""} {
   read_db $::env(DB)
 } else {

@@ -16,7 +16,7 @@ read_spef $build/final/fea_array.spef
 read_constraints $out/fea_array_model_$name.sdc
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name fea_array_$name -cell_name fea_array $out/fea_array_$name.lib
+write_timing_model -library_name fea_array_model_$name -cell_name fea_array $out/fea_array_model_$name.lib
 
 # abstract
 if {$corner eq "SS"} {
