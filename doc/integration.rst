@@ -514,9 +514,10 @@ stand and never rebuild them.
      - Outline, pins and blockages on every occupied layer, for chip
        floorplanning and routing
    * - Liberty
-     - ``fea_array_ss.lib``, ``fea_array_tt.lib``, ``fea_array_ff.lib``
-     - One corner a file, each written in an OpenROAD session of its own
-       from the extracted layout with the tiles' and SRAMs' views
+     - ``fea_array_ss_late.lib`` and ``fea_array_ss_early.lib``, and the
+       same pairs at TT and FF
+     - A late and an early view of each corner in the functional mode,
+       read as one pair (see below)
    * - Netlist
      - ``fea_array.v``
      - Final netlist with the tiles and SRAMs as instances, for LVS,
@@ -530,15 +531,75 @@ stand and never rebuild them.
        register's arrival folded into the port delays, for chip budgets and
        flat timing
 
-The tile's folder holds the same views of ``fea_tile``. ``make
-handoff-check`` reads the SS view and the extracted netlist of the top
-under the hand-off constraints and compares their worst slack by port group
-within 5 ps. On ``array-route-4`` it failed: the model writer leaves out the
-derate and keeps one clock-to-output delay an arc, so the top's SS view
-reads up to 41 ps more setup slack and 177 ps more hold slack at its data
-ports than the extracted netlist (run record "Hand-off views of both
-levels"). Chip-level hold must be timed on the netlist, SPEF and plain
-constraints.
+The tile's folder holds the same files of ``fea_tile``, and also the
+tile's views as the model writer gives them (``fea_tile_ss.lib``,
+``fea_tile_tt.lib`` and ``fea_tile_ff.lib``), which the top's own build and
+sign-off read.
+
+Reading the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner has a late view, read for the maximum delays, and an early
+view, read for the minimum delays. In OpenSTA::
+
+    read_liberty -corner ss -max fea_array_ss_late.lib
+    read_liberty -corner ss -min fea_array_ss_early.lib
+
+Setup at the ports then takes the late clock-to-output delays and hold the
+early ones. Both views hold the same setup and hold values, so a tool that
+reads only the late view still times the inputs correctly but times hold at
+the outputs with late delays, which is optimistic.
+
+The views are made in two steps. OpenSTA's ``write_timing_model`` writes a
+view of the extracted layout, and every arc of it is then moved so that the
+pair, read under the plain constraints of the corner, gives the extracted
+netlist's worst setup and hold slack at every port bit, for each transition
+and clock. The clock-to-output delay and transition tables keep the
+writer's dependence on the load and are shifted as a whole. Setup and hold
+are single values. ``make handoff-check`` reads each corner's pair and the
+netlist under the same constraints and compares their worst slack by port
+group within 5 ps.
+
+The views count from the block's clock pins, with the block's own clock
+tree folded into every arc. The chip's clock arrival at ``clk`` and
+``ring_clk`` adds to them. The arcs assume the block's on-chip variation as
+the plain constraints set it:
+
+- The clock-to-output delays are written before the derate. The chip must
+  derate them as it derates its own cells, by 1.05 late and 0.95 early.
+- The setup and hold values already hold the derated delays inside the
+  block and its clock latency. The chip must not derate them, which is what
+  ``set_timing_derate`` does when ``-cell_check`` is not given.
+- The top's setup values of ``rst_n`` and ``ring_rst_n`` serve the
+  constraints' ``set_max_delay 937.5 -ignore_clock_latency``. They hold the route to the
+  first synchronizer flop and its setup time without the clock latency, so
+  the chip must keep that exception. Timed as an ordinary setup check they
+  read less slack than the netlist, by the block's clock latency.
+
+The views do not model the following:
+
+- Operating points other than the plain constraints' own. Setup and hold
+  are exact only for an input driven by ``BUFx4_ASAP7_75t_R`` and a clock
+  port driven by the same cell, and do not follow another input or clock
+  slew. The clock-to-output delays are exact at the constraints' load
+  (2 fF on the top, 5 fF on the tile) and follow other loads with the
+  writer's slope. On the tile of ``clean-4`` at SS, inputs driven by
+  ``BUFx2_ASAP7_75t_R`` and outputs loaded with 15 fF moved the netlist's
+  worst slack of a port group by up to 27.7 ps, and the pair followed it
+  within 2.6 ps.
+- The shift mode. Its timing must come from the netlist and its plain
+  constraints.
+- Paths inside the block, the crossings between ``clk`` and ``ring_clk``
+  among them, pulse widths, and limits of slew and capacitance at the pins.
+- Derate of the clock tree figures (``min_clock_tree_path`` and
+  ``max_clock_tree_path``), which are the writer's.
+- The tiles' own error. The top's netlist is timed with the tile views that
+  its sign-off reads, so paths from the top's ports into the tiles, which
+  are the scan chains of the tiles, carry the difference between those
+  views and the tiles' netlists.
+
+Chip-level timing of paths that need more than this must use the netlist,
+SPEF and plain constraints.
 
 Estimates and unchecked items
 -----------------------------

@@ -150,12 +150,15 @@ exact bound.
   levels. Repair and both ECOs of the top now aim at 15 ps, and paths
   across a tile edge get 10 ps more hold margin, because the tile's view
   reads them up to 31 ps better than its netlist.
-- Hand-off views: `make handoff` writes them, and `make handoff-check`
-  fails. The model writer leaves out the derate and keeps one clock-to-output
-  delay an arc, so the top's SS view reads up to 41 ps more setup and 177 ps
-  more hold at its data ports than the extracted netlist. Hold at chip level
-  must be timed on the netlist, SPEF and plain constraints (run record
-  "Hand-off views of both levels").
+- Hand-off views: the model writer leaves out the derate, keeps one
+  clock-to-output delay an arc and folds the clock latency into the reset
+  checks, so the top's SS view of array-route-4 read up to 41 ps more setup
+  and 177 ps more hold at its data ports than the extracted netlist (run
+  record "Hand-off views of both levels"). Each level now hands off a late
+  and an early view per corner, moved onto the netlist's own port timing,
+  and `make handoff-check` compares them at SS, TT and FF. On the tile of
+  clean-4 the pairs match the netlist at every corner; the top's final
+  pairs have not been checked yet.
 - Idle power from the gate-level stream run is 15.92% of full load, over
   the 15% limit, on array-route-4 and tile-route-2; the clock network is
   64% of the idle power. It has not been measured on the new trees. The run
@@ -235,23 +238,26 @@ clock power of a routed level).
 databases into `build/fea_tile/handoff` and `build/fea_array/handoff`.
 `make tile-handoff` and `make array-handoff` build one level each. With
 `HANDOFF_READ_ONLY=1` the rules read the final files and the tile's views
-where they are and never rebuild them. `make handoff-check` reads the top's
-files back in plain sta. None of the files is committed.
+where they are and never rebuild them. `make handoff-check` reads the files
+of both levels back in plain sta at SS, TT and FF. None of the files is
+committed.
 
 | File | Contents |
 |---|---|
 | `LEVEL.gds` | layout of the final database |
 | `LEVEL.lef` | abstract: outline, signal pins, VDD and VSS pins, obstructions on M1 to M9 |
-| `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | timing view of the functional mode, one corner a file and a session, no driving cell on the clock, clock latency on the pins |
+| `LEVEL_CORNER_late.lib`, `LEVEL_CORNER_early.lib` | timing views of the functional mode at SS, TT and FF, one pair a corner, read with `read_liberty -max` and `-min` |
+| `fea_tile_ss.lib`, `fea_tile_tt.lib`, `fea_tile_ff.lib` | the tile's views as the model writer gives them, which the top's build reads, no driving cell on the clock, clock latency on the pins |
 | `LEVEL.v` | final netlist |
 | `LEVEL.spef` | extracted parasitics for every corner (the kit's extraction rules hold one model) |
 | `LEVEL.MODE.CORNER.sdc` | constraints of `func` and `shift` at SS, TT and FF in plain SDC, with each port budget's reference arrival written as a number for that corner |
 
 The plain constraints time the extracted netlist within 0.05 ps of the
-project's constraints on the final database. The timing views miss the
-check's 5 ps tolerance (see Open items), so chip-level hold must be timed on
-the netlist, SPEF and plain constraints (run record "Hand-off views of both
-levels").
+project's constraints on the final database. Each pair of views starts from
+OpenSTA's model writer and is moved onto the extracted netlist's own port
+timing under the plain constraints of its corner, so that read together they
+give the netlist's worst setup and hold slack at every port bit. The
+integration notes say how the pair is read and what it leaves out.
 
 Tools that the project needs, all on the build machine: `signoff` (the
 sign-off command; only its SIGNOFF PASS signs the design off), Yosys with
