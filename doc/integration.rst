@@ -540,10 +540,10 @@ Reading the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each corner has a late view, read for the maximum delays, and an early
-view, read for the minimum delays. In OpenSTA::
+view, read for the minimum delays. In OpenSTA, with one corner::
 
-    read_liberty -corner ss -max fea_array_ss_late.lib
-    read_liberty -corner ss -min fea_array_ss_early.lib
+    read_liberty -max fea_array_ss_late.lib
+    read_liberty -min fea_array_ss_early.lib
 
 Setup at the ports then takes the late clock-to-output delays and hold the
 early ones. Both views hold the same setup and hold values, so a tool that
