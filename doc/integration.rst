@@ -558,7 +558,10 @@ and clock. The clock-to-output delay and transition tables keep the
 writer's dependence on the load and are shifted as a whole. Setup and hold
 are single values. ``make handoff-check`` reads each corner's pair and the
 netlist under the same constraints and compares their worst slack by port
-group within 5 ps.
+group within 5 ps. On the final layouts of ``clean-4`` both levels pass at
+SS, TT and FF with at most 0.01 ps of difference, where the model writer's
+view alone read up to 546.2 ps more setup slack (``rst_n``) and 184.7 ps
+more hold slack (``feat_data``) than the top's netlist at SS.
 
 The views count from the block's clock pins, with the block's own clock
 tree folded into every arc. The chip's clock arrival at ``clk`` and
@@ -583,10 +586,12 @@ The views do not model the following:
   port driven by the same cell, and do not follow another input or clock
   slew. The clock-to-output delays are exact at the constraints' load
   (2 fF on the top, 5 fF on the tile) and follow other loads with the
-  writer's slope. On the tile of ``clean-4`` at SS, inputs driven by
-  ``BUFx2_ASAP7_75t_R`` and outputs loaded with 15 fF moved the netlist's
-  worst slack of a port group by up to 27.7 ps, and the pair followed it
-  within 2.6 ps.
+  writer's slope. On the final top of ``clean-4`` at SS, every input and
+  both clock ports driven by ``BUFx2_ASAP7_75t_R`` and outputs loaded with
+  6 fF moved the netlist's worst slack of a port group by up to 22.7 ps,
+  and the pair followed it within 5.9 ps (``ring_in_valid`` hold, on the
+  optimistic side). The tile's pair, with the weaker driver on its data
+  inputs and 15 fF loads, followed a move of up to 27.7 ps within 2.6 ps.
 - The shift mode. Its timing must come from the netlist and its plain
   constraints.
 - Paths inside the block, the crossings between ``clk`` and ``ring_clk``

@@ -156,9 +156,10 @@ exact bound.
   and 177 ps more hold at its data ports than the extracted netlist (run
   record "Hand-off views of both levels"). Each level now hands off a late
   and an early view per corner, moved onto the netlist's own port timing,
-  and `make handoff-check` compares them at SS, TT and FF. On the tile of
-  clean-4 the pairs match the netlist at every corner; the top's final
-  pairs have not been checked yet.
+  and `make handoff-check` compares them at SS, TT and FF. On the final
+  layouts of clean-4 it passes at both levels and every corner, within
+  0.01 ps, where the writer's SS view of the top read up to 546.2 ps more
+  setup slack (`rst_n`) and 184.7 ps more hold slack (`feat_data`).
 - Idle power from the gate-level stream run is 15.92% of full load, over
   the 15% limit, on array-route-4 and tile-route-2; the clock network is
   64% of the idle power. It has not been measured on the new trees. The run
