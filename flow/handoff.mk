@@ -87,6 +87,8 @@ $(ARRAY_BUILD)/views/fea_array_model_%.lib: $(ARRAY_BUILD)/views/fea_array.func.
 	$(call openroad,$(ARRAY_BUILD)/views/views_$*.log,flow/fea_array/views.tcl,$(array_env) \
 	  CORNER=$(call upper,$*) BLOCK_LIBS='$(call array_handoff_libs,$(call upper,$*))')
 $(ARRAY_BUILD)/views/fea_array.lef: $(ARRAY_BUILD)/views/fea_array_model_ss.lib
+# make would delete the writer's views as intermediate files once the pairs exist
+.PRECIOUS: $(ARRAY_BUILD)/views/fea_array_model_%.lib
 
 # The writer sets the derates aside, gives each clock-to-output arc its late delay alone and folds
 # the clock latency into checks that the resets' -ignore_clock_latency bound cannot take out again.

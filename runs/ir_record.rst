@@ -118,6 +118,15 @@ the first IR analysis and have no IR figures.
      - 1.30% (9.14 mV)
      - 2.49%
      - 2.04%
+   * - 10
+     - Delay chains of BUFx2 ahead of the top's registers, 2,112 clock
+       buffers, on the tile of row 9
+     - ``clean-4``, 0a7e8c3, top sign-off of that run
+     - 212.8 mW
+     - 1.52% (10.6 mV)
+     - 1.32% (9.24 mV)
+     - 2.33%
+     - 2.07%
 
 Timing after each change, worst setup and hold slack in ps on the extracted
 layout. The sources are the sign-off's slack items for rows 1 and 6 and the
@@ -176,6 +185,11 @@ flow's final timing reports, as the run records give them, for the others.
      - +306.3 / +15.5
      - +3,860.8 / +40.0
      - +4,200.3 / +15.5
+   * - 10
+     - +14.7 / +28.8
+     - +132.0 / +11.4
+     - +681.9 / +28.8
+     - +807.9 / +11.4
 
 The maps are drawn by ``scripts/ir_map.py`` from a run's ir output, each on
 its own colour scale from zero to its worst drop. A sign-off run writes its
@@ -444,6 +458,37 @@ whose SS setup and FF hold equal the sign-off's slack items.
      - .. image:: images/fea_tile_ir_vss_signoff_3.png
      - .. image:: images/fea_tile_ir_vss_clean_3.png
 
+10. Top delay chains of BUFx2 in the closing run
+------------------------------------------------
+
+The top of ``clean-4`` brings its registers to the tile gate trunk's
+latency with delay chains of BUFx2 (commit f2cb50c) in place of the larger
+buffers of row 8, on the tile of row 9. Its final netlist holds 2,112 clock
+buffers (1,331 BUFx2, 635 BUFx8 and 146 BUFx12), against 2,150 in row 8.
+The grid is unchanged. The sign-off of the run passed every check::
+
+    drop/VDD pass 1.5159 % (at most 2), 10.6 mV at u_program.ram[3].u_ram.u_macro (267.992, 118.368)
+    drop/VSS pass 1.3204 % (at most 2), 9.24 mV at u_tile_6 (292.356, 43.767)
+
+Virus power fell from 218.3 to 212.8 mW, and the VDD drop from 1.64% to
+1.52%. With the tile's 0.35% and 0.34%, the whole rule reads 2.33% (VDD)
+and 2.07% (VSS) at 1.25 times virus power, against 3%. The timing row gives
+the top's final reports of the run (``build/fea_array/final_report``),
+whose SS setup and FF hold equal the sign-off's slack items to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Before, ``array-signoff-5``
+     - After, ``clean-4``
+   * - VDD
+     - .. image:: images/fea_array_ir_vdd_signoff_5.png
+     - .. image:: images/fea_array_ir_vdd_clean_4.png
+   * - VSS
+     - .. image:: images/fea_array_ir_vss_signoff_5.png
+     - .. image:: images/fea_array_ir_vss_clean_4.png
+
 Maps not rendered
 -----------------
 
@@ -463,6 +508,11 @@ and 6 were rendered from ``build/signoff/fea_array.power/ir`` and
     make ir-record-maps IR_RECORD_RUN=build/signoff/fea_array.power IR_RECORD_NAME=fea_array_ir IR_RECORD_TAG=signoff_2 IR_RECORD_TITLE=array-signoff-2
     make ir-record-maps IR_RECORD_RUN=build/signoff/fea_tile IR_RECORD_NAME=fea_tile_ir IR_RECORD_TAG=signoff IR_RECORD_TITLE=tile-signoff
     make ir-record-maps IR_RECORD_RUN=build/signoff/fea_tile IR_RECORD_NAME=fea_tile_ir IR_RECORD_TAG=clean_3 IR_RECORD_TITLE=clean-3
+
+Row 10's maps were drawn in the folder of ``clean-4`` after its
+``make signoff`` had ended::
+
+    make ir-record-maps IR_RECORD_RUN=build/signoff/fea_array IR_RECORD_NAME=fea_array_ir IR_RECORD_TAG=clean_4 IR_RECORD_TITLE=clean-4
 
 The column boundary trees of ``array-route-6`` (commit f872dec) changed the
 top's clock buffers, but the layout was not kept and had no sign-off run, so

@@ -309,6 +309,26 @@ table.
      - 0
      - 0 after routing
      - not read
+   * - clean-4, tile
+     - 0a7e8c3
+     - ``fea_tile``
+     - GDS, sign-off
+     - +37.9
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 5,258 (the sign-off's cell area)
+   * - clean-4, top
+     - 0a7e8c3
+     - ``fea_array``
+     - GDS, sign-off
+     - +14.7
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 after the ECO
+     - 4,562 (the sign-off's cell area)
 
 Records
 -------
@@ -347,3 +367,4 @@ Records
    array_trial_7
    clean_signoff_2
    clean_signoff_3
+   clean_signoff_4

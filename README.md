@@ -20,28 +20,19 @@ edge.*
 
 The block is not signed off yet. It is signed off when one `make signoff`
 from a clean checkout gives SIGNOFF PASS at both levels and every project
-script passes. No such run has passed. The latest, clean-3 (commit ba10703, an empty build
-folder, THREADS=8), signed off the tile (SIGNOFF PASS fea_tile, +37.9 ps
-setup at SS and +15.5 ps hold at FF) and passed its scan shift, the latency
-probe and the four-state run; the top's hold ECO then stopped in its router
-with DRT-1231, a pin without an access point, whose cause is open, so no
-step of the top ran (run record "Third clean sign-off run"). The second, clean-2 (commit 44e6b93,
-an empty build folder, THREADS=8), signed off the tile with the margin
-(SIGNOFF PASS fea_tile, +37.9 ps setup at SS and +15.5 ps hold at FF) and
-stopped in the top's hold ECO on an output-port endpoint (fixed in 0616b67).
-Run again in the same folder from the ECO on, the top failed the sign-off
-command on one M2 short that the ECO's router had left after four passes
-(the router has 19 since ba10703), with +6.8 ps setup at SS and +12.4 ps
-hold at FF; the gate-level idle power (15.20% against 15%), flat timing and
-the hand-off read-back failed, and every other project step passed (run
-record "Second clean sign-off run"). The first run, clean-1, passed the
-command at both levels only in a second pass of its folder (run record
-"First clean sign-off run"). The top's clock delay chains are now built of
-BUFx2, which brought the gate-level idle power to 12.82% in trial-7
-(44e6b93 with the change of f2cb50c, run record "Top with BUFx2 delay chains"); no clean run has measured it
-yet. The boundary skew stays out of reach at SS on this clock structure
-after three attempts (run record "Boundary skew of array-route-5 and what
-bounds it"), and signoff/pending lists every open item with its figure.
+script passes. The latest run, clean-4 (commit 0a7e8c3, an empty build
+folder, THREADS=8), gives SIGNOFF PASS at both levels: the tile with +37.9 ps
+of setup at SS and +15.5 ps of hold at FF, the top with +14.7 ps and
++11.4 ps, both above the specification's 10 ps of margin. Every project
+script passed except two. Flat timing holds the margin (+14.7 ps setup, +11.4 ps
+hold) but misses the 30 ps boundary skew (126.1 ps at SS), which three
+attempts on this clock structure have missed and which stays open with its
+cause (run record "Boundary skew of array-route-5 and what bounds it"). The
+hand-off read-back failed on the model writer's views; with the late and
+early view pairs of commit dbd0a49 it passes on clean-4's final files at
+both levels and every corner, run after the clean run in its folder. The
+gate-level idle power is 12.07% of full load (run record "Fourth clean
+sign-off run"). signoff/pending lists every open item with its figure.
 
 ## RTL freeze
 
@@ -57,31 +48,31 @@ from a report, a review or a failing test, written in its commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +37.9 ps setup at SS, +15.5 ps hold at FF, routed and extracted, SIGNOFF PASS (+32.4 ps and +8.1 ps in tile-route-3) | tile sign-off of clean-3 (the same tile in clean-2) | ba10703 |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +16.6 ps setup and +17.8 ps output setup at SS, +14.9 ps hold at FF, with the tiles' views; flat +7.1 ps setup and +8.7 ps hold (short of the margin). The top of clean-1 (second pass): +3.5 ps setup at SS (short of the margin) and +13.1 ps hold at FF, SIGNOFF PASS; flat -16.3 ps setup at SS (port path `hit_valid`), +8.7 ps hold. The top of clean-2 (second pass): +6.8 ps setup at SS and +12.4 ps hold at FF, sign-off fails on one short; flat +6.9 ps setup and +12.4 ps hold | array-route-5, array-signoff-5, `make flat-timing`; clean-1; clean-2 | b446a47; 7a85888; 0616b67 |
+| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +37.9 ps setup at SS, +15.5 ps hold at FF, routed and extracted, SIGNOFF PASS | tile sign-off of clean-4 | 0a7e8c3 |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +14.7 ps setup at SS, +11.4 ps hold at FF with the tiles' views, SIGNOFF PASS; flat timing of both netlists the same, +14.7 ps and +11.4 ps | top sign-off and `make flat-timing` of clean-4 | 0a7e8c3 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
 | Query switch (exception) | start beat at state by edge M + 11 | 21 | `make latency` | 744d0d8 |
-| SLVT share | at most 35% of cells | 11.6% tile (final netlist), 1.1% top (final netlist) | tile-route-3, array-route-4, `make slvt-final` | aca4282, 40a34be |
+| SLVT share | at most 35% of cells | 10.8% tile, 1.9% top (final netlists) | `make slvt-final` in clean-4 | 0a7e8c3 |
 | Tile shape | square within 1.2:1, 56% start | 102.600 x 85.860 um (1.195:1), 56% start | tile-place-2 | dec4f14 |
 | Die outline | 2:1 | 477.36 x 238.68 um | floorplan in `make ci` | dec4f14 |
 | Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
-| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.35% (VDD) and 0.32% (VSS) at 14.68 mW; top 1.64% (VDD) and 1.30% (VSS) at 218.3 mW; 2.49% and 2.04% at 1.25 x virus power. clean-1: tile 0.348% and 0.324%, top 1.633% and 1.305% at 218.6 mW. clean-3: tile 0.349% and 0.336% at 14.98 mW | tile-signoff-3, array-signoff-5, runs/ir_record.rst; clean-1; clean-3 | aca4282, b446a47; 7a85888; ba10703 |
-| Idle power | at most 15% of full load | 17.24% on the final netlists of clean-1, fails (gate-level activity, standard cells); the RTL-activity estimate on the same netlists reads 14.39%, the clock network 67.3% of idle cell power. On array-route-4 and tile-route-2: 15.92% (22.17 mW idle against 139.25 mW sustained) and 12.60% | `make idle-power-gate` and `make idle-power` in clean-1; the same on array-route-4 and tile-route-2; clean-2 gate-level 15.20% (fails), trial-7 12.82% with BUFx2 delay chains | 7a85888; 3359b1f; 0616b67; 44e6b93 with the change of f2cb50c |
-| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` on array-route-5 and tile-route-3, and in clean-1 | 3359b1f, 7a85888 |
-| Boundary skew | 30 ps at every tile boundary | 73.4 ps at SS and 63.9 ps at FF on every endpoint through the tile ports of array-route-5, fails (61.2 and 57.7 ps on the 50 paths of least slack; 89.9 ps on array-route-4; 97.3 ps with column boundary trees, array-route-6, not kept; 94.2 ps on the top of clean-1; 114.6 ps at SS and 98.9 ps at FF on clean-2); at SS no balance can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` (runs flat-route5-all, flat-route5-nominal); array-route-6; clean-1; clean-2 | 0cab518 on the layouts of b446a47 and aca4282; f872dec; 7a85888; 0616b67 |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.349% (VDD) and 0.336% (VSS) at 14.98 mW; top 1.516% and 1.320% at 212.78 mW; 2.33% and 2.07% at 1.25 x virus power for both levels together | sign-off of clean-4, runs/ir_record.rst | 0a7e8c3 |
+| Idle power | at most 15% of full load | 12.07% on the final netlists, from gate-level activity of the stream run (16.37 mW idle against 135.65 mW sustained, standard cells; the clock network 51.2% of idle cell power); 10.00% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-4 | 0a7e8c3 |
+| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-4 | 0a7e8c3 |
+| Boundary skew | 30 ps at every tile boundary | 126.1 ps at SS and 105.7 ps at FF on every endpoint through the tile ports, fails (best 73.4 ps at SS and 63.9 ps at FF on array-route-5); at SS no balance of this clock structure can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` in clean-4; array-route-5 | 0a7e8c3; 0cab518 on the layouts of b446a47 and aca4282 |
 
-The tile draws 14.98 mW at TT over the virus run's sustained window, by the
-sign-off's power check on the extracted final netlist (clean-3; 14.68 mW in
-tile-signoff-3, before the hold margin of 22 ps).
+The tile draws 14.98 mW and the top 212.78 mW at TT over the virus run's
+sustained window, by the sign-off's power check on the extracted final
+netlists of clean-4.
 
-Cell counts: the tile synthesizes to 34,841 cells and holds 37,785 in its
-final netlist with scan, the clock tree and repair buffers (tile-route-3). The top without
+Cell counts: the tile synthesizes to 34,841 cells and holds 40,680 in its
+final netlist with scan, the clock tree and repair buffers. The top without
 its tiles synthesizes to 24,225 cells (the limit for the synthesized
-netlist is 39,000) and holds 31,805 cells in its final netlist (array-route-4). The
+netlist is 39,000) and holds 33,164 cells in its final netlist (clean-4). The
 statement of work estimated 24,500 cells a tile, so the tile holds ten
 machines rather than the planned twelve (run record "Trial synthesis of the
 tile").
@@ -94,81 +85,51 @@ exact bound.
 
 ## Open items and known weaknesses
 
-- `make signoff` has not passed from a clean checkout, so the block is not
-  signed off. Its first run, clean-1, signed off the tile and stopped in the
-  top's setup ECO on a name clash that array-route-5 had not met, since its
-  top came out otherwise. Its tile, and the top's floorplan and grid,
-  equal those of tile-route-3 and array-route-5 byte for byte; in the top's
-  placement stage, global placement repeated, but the resizer's design
-  repair buffered 849 nets where it had buffered 848 with the same inputs
-  and thread count, so the top of a clean run differs from the one
-  recorded.
-  Synthesis without a terminal type had twice waited for good inside ABC
-  before that run; the flow now sets one. The gate-level idle power was
-  not repeated on the current layouts.
-- A third attempt at the boundary skew hung each tile column's boundary
-  registers on a clock tree of their own below the regional root
-  (array-route-6, commit f872dec, taken out again). Fewer paths parted
-  above the regional roots (126 a side against 358), but the trees came
-  out early on the extracted wires: 97.3 ps of boundary skew at SS, -20.1 ps
-  of flat setup and -35.8 ps of hold at FF at the top's ports (run record
-  "Top with column boundary trees").
-- The tile's tree was redesigned (run record "Tile clock tree with split
-  gates"): its clock gates are split by place so that each drives at most 16
-  registers within 25 um, and only `clk` gets a tree. At SS the registers
-  sit 174.8 ps behind the pin on average (215.5 in tile-route-2), 98% of
-  them within 28.7 ps (42.1), with 164 clock buffers (746) and 2.56 mW of
-  clock power at TT (4.01). Its hold slack at FF is +8.1 ps, short of the
-  specification's 10 ps of margin: repair held +15 ps on the global routing
-  estimate and extraction took 7 ps. A hold ECO on the tile's extracted
-  wires was tried on this layout in a scratch folder; its 237 buffers left
-  five M1 spacing markers on the clock root net after four router passes,
-  and it is not in the flow.
-- The top's tile gates now hang on the regional roots of its register
-  trunk, in place of a trunk of their own from the port (array-route-5).
-  array-signoff-5 passes with +16.6 ps setup at SS, +14.9 ps hold at FF and
-  29.5 ps of port register skew (limit 46.9 ps). Its own insertion did not fall (573.6 ps at SS), its clock
-  buffers rose from 1,857 to 2,150 and its hold buffers from 2,669 to 3,483.
-- Flat timing still fails. On array-route-5 with tile-route-3, in the
-  functional mode, setup is +7.1 ps at SS (-0.1 on array-route-4), hold
-  +8.7 ps at FF (+4.6) and boundary skew up to 73.4 ps at SS and 63.9 ps at
-  FF on every endpoint through the tile ports (61.2 and 57.7 ps on the 50
-  paths of least slack, which the script counted until commit 4c27523;
-  89.9 on array-route-4), against 30 ps. At SS a pair of boundary registers
-  that share a regional root reads its hold skew 58.8 to 75.8 ps above its
-  setup skew, from the derate and the kit's early and late pin capacitances
-  on about 260 ps of unshared clock path a side, so that no balance brings
-  both under 30 ps; the bound needs about 150 ps or less a side (run record
-  "Boundary skew of array-route-5 and what bounds it"). The common clock path now gives 36 ps of
-  reconvergence credit at SS, which the script counts. The worst skews lie on
-  the drain paths, which the balance by mean does not see apart from the
-  inward paths (design review, findings C2 and C7). Shift mode reads the
-  same hold and boundary skew.
+- Boundary skew. Flat timing of clean-4 reads 126.1 ps at SS and 105.7 ps
+  at FF against 30 ps (73.4 and 63.9 ps on array-route-5, the best). At SS a
+  pair of boundary registers that share a regional root reads its hold skew
+  58.8 to 75.8 ps above its setup skew, from the derate and the kit's early
+  and late pin capacitances on about 260 ps of unshared clock path a side,
+  so that no balance brings both under 30 ps; the bound needs about 150 ps
+  or less a side (run record "Boundary skew of array-route-5 and what
+  bounds it"). Three attempts missed it: the tile gates on a trunk of their
+  own (array-route-4, 89.9 ps), on the regional roots (array-route-5), and
+  column boundary trees (array-route-6, 97.3 ps, not kept). The worst skews
+  lie on the drain paths, which the balance by mean does not see apart from
+  the inward paths (design review, findings C2 and C7).
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
-- Margins: the specification asks for 10 ps of setup and hold slack at both
-  levels. Repair and both ECOs of the top now aim at 15 ps, and paths
-  across a tile edge get 10 ps more hold margin, because the tile's view
-  reads them up to 31 ps better than its netlist.
-- Hand-off views: the model writer leaves out the derate, keeps one
-  clock-to-output delay an arc and folds the clock latency into the reset
-  checks, so the top's SS view of array-route-4 read up to 41 ps more setup
-  and 177 ps more hold at its data ports than the extracted netlist (run
-  record "Hand-off views of both levels"). Each level now hands off a late
-  and an early view per corner, moved onto the netlist's own port timing,
-  and `make handoff-check` compares them at SS, TT and FF. On the final
-  layouts of clean-4 it passes at both levels and every corner, within
-  0.01 ps, where the writer's SS view of the top read up to 546.2 ps more
-  setup slack (`rst_n`) and 184.7 ps more hold slack (`feat_data`).
-- Idle power from the gate-level stream run is 15.92% of full load, over
-  the 15% limit, on array-route-4 and tile-route-2; the clock network is
-  64% of the idle power. It has not been measured on the new trees. The run
-  has no delays and counts no glitch power, so full load is underestimated.
+- A clean top is not repeatable to the cell. In clean-1 the resizer's
+  design repair buffered 849 nets where array-route-5 had buffered 848 with
+  the same inputs and thread count; clean-2, clean-3 and clean-4 built
+  identical tiles.
+- The hold ECO's router stops with DRT-1231 where a kept wire meets a pin
+  inside a router box that holds none of the pin's access points. The stage
+  clears that net's wires and starts the router again, up to six sessions;
+  clean-4 needed two. The cause inside the router was not traced further.
+- The top's paths across a tile edge get 10 ps more hold margin in repair
+  and the ECO, because the tile's writer view reads them up to 31 ps better
+  than its netlist.
+- Hand-off views: each level hands off a late and an early view per corner,
+  which start from OpenSTA's model writer and are moved arc by arc onto the
+  extracted netlist's port timing under the plain constraints of the
+  corner. The read-back therefore matches them by construction at those
+  constraints' drivers and loads (within 0.01 ps on clean-4's final files),
+  and catches wrong, stale or badly read files rather than modelling error.
+  Off that point it was measured once by hand: with BUFx2 driving every
+  input and 6 fF loads the top's netlist moved by up to 22.7 ps and the pair
+  followed within 5.9 ps, optimistic on `ring_in_valid` hold. Setup and hold
+  values do not follow the input or clock slew, the reset checks hold only
+  under their `set_max_delay -ignore_clock_latency` bound, shift mode has
+  no view, and the scan ports that reach the tiles carry the tile writer
+  view's error of up to about 30 ps of hold. The read-back was not run by
+  clean-4's own `make signoff`, which failed it on the writer's views.
+- Idle power is measured on a gate-level run without delays, so glitch
+  power is left out and full load is underestimated.
 - The scan shift passes through all 22 chains of the final netlists of
-  array-route-5 and tile-route-3, as it did on array-route-4 and
-  tile-route-2. What stopped the earlier build of the top
-  was not found; the run script now reports a stopped step (run record
-  "Scan shift on the final netlists").
+  clean-4, as it did on array-route-5 and tile-route-3. The run script
+  reports a stopped build step as a failure (run record "Scan shift on the
+  final netlists").
 - The top's clock tree still balances its leaves with whole delay buffers
   (1,317 branch and leaf buffers in array-route-5 at the tree stage), which
   costs area and clock power. The section that splits the top's clock gates
