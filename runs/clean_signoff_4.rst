@@ -169,3 +169,21 @@ point the top's pair followed a move of the netlist of up to 22.7 ps within
 5.9 ps (BUFx2 on every input, 6 fF loads), measured once by hand and not by
 make. Make deleted the writer's TT and FF views of the top as intermediate
 files after this run; the rules now keep them.
+
+Pictures and the folder after the run
+-------------------------------------
+
+The floorplan pictures of the run's final layouts were drawn from their
+DEF files with the commands of ``make pictures``. The README shows the top's.
+The tile's is kept beside the record:
+
+.. image:: images/fea_tile_floorplan_clean_4.png
+   :width: 45%
+
+A first ``make pictures THREADS=4`` in the run's folder began to rebuild
+the tile from its floorplan, since the thread count is part of every
+stage's inputs and the run had used 8. It was stopped in the tile's
+detailed routing. The final files of both levels, which every figure here
+comes from, kept their dates from the run, but the tile's databases from
+floorplan to global routing in that folder are now those of a THREADS=4
+build.

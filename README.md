@@ -8,9 +8,9 @@ ten feature words of 512 bits. The top (`fea_array`) holds the input stage,
 the broadcast and drain pipelines, eight program SRAMs, four feature SRAMs
 and a configuration ring on its own clock.
 
-![Floorplan of the final layout of array-route-5](runs/images/fea_array_floorplan.png)
+![Floorplan of the final layout of clean-4](runs/images/fea_array_floorplan.png)
 
-*Final layout of array-route-5, 477.36 x 238.68 um, drawn from its DEF
+*Final layout of clean-4, 477.36 x 238.68 um, drawn from its DEF
 without wires (`make pictures`). The eight tiles stand above and below the
 spine, which holds the program SRAM pairs (P0 to P7) and the feature SRAM
 pairs (F0 to F3). The top's cells, shaded by placed area, lie along the
