@@ -187,3 +187,25 @@ detailed routing. The final files of both levels, which every figure here
 comes from, kept their dates from the run, but the tile's databases from
 floorplan to global routing in that folder are now those of a THREADS=4
 build.
+
+Release runs
+------------
+
+``signoff run --release`` ran at both levels on the run's build, with the
+checkout at commit 726fa25, whose flow and sign-off configuration equal
+those of 0a7e8c3, each with its own output folder::
+
+    signoff run signoff/fea_tile.toml --release -j 4 --out build/release/fea_tile
+    signoff run signoff/fea_array.toml --release -j 8 --out build/release/fea_array
+
+Both passed, and their record checks matched the figures that the run had
+written into ``runs/signoff.csv`` (20 of 20 for the tile, 21 of 21 for the
+top)::
+
+    SIGNOFF PASS fea_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fea_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check reads not applicable in this folder because the clone has no
+locked limits beside it; ``signoff lock`` passes in the project's checkout.
+The release bars do not cover the project's own scripts, so the boundary
+skew stays open beside these passes.

@@ -34,6 +34,27 @@ both levels and every corner, run after the clean run in its folder. The
 gate-level idle power is 12.07% of full load (run record "Fourth clean
 sign-off run"). signoff/pending lists every open item with its figure.
 
+## Release 1.0
+
+Release 1.0 is the layout of clean-4: `make signoff THREADS=8` at commit
+0a7e8c3 from an empty build folder (run record "Fourth clean sign-off
+run"). Its hand-off views are the late and early pairs of commit dbd0a49,
+written from that run's final files. `signoff run --release` passed on that
+build at both levels (SIGNOFF PASS fea_tile, 27 passed; SIGNOFF PASS
+fea_array, 29 passed). The release is not signed off, because flat timing
+misses the specification's 30 ps boundary skew (126.1 ps at SS, best 73.4 ps
+on array-route-5), which three attempts on this clock structure have
+missed and which signoff/pending lists with its cause.
+
+| Figure | Tile | Top |
+|---|---|---|
+| Setup at SS, hold at FF | +37.9 ps, +15.5 ps | +14.7 ps, +11.4 ps |
+| Flat timing of both netlists | | +14.7 ps setup, +11.4 ps hold, 126.1 ps boundary skew |
+| Virus power at TT | 14.98 mW | 212.78 mW |
+| IR drop at virus power, VDD and VSS | 0.349%, 0.336% | 1.516%, 1.320% |
+| Idle power, gate-level | | 12.07% of full load |
+| Cells in the final netlist | 40,680 | 33,164 |
+
 ## RTL freeze
 
 The RTL is frozen as of commit 94260f0. The tile holds M = 10 machines. The
