@@ -9,18 +9,14 @@ east edge and receives query programs over the configuration ring. The port
 behaviour is defined in the Interface document and the design in the
 Clevedon-FEA specification.
 
-The figures below come from the final layout of run ``array-route-4``
-(flow of commit 40a34be) with the routed tile of ``tile-route-2``, and each
-names the run that made it. The current layout is that of ``array-route-5``
-(commit b446a47) with the tile of ``tile-route-3`` (commit aca4282), whose
-clock trees differ and whose outline, pins, grid and constraints are the
-same. Both levels of it pass every check of the sign-off command
-(``tile-signoff-3`` and ``array-signoff-5``, run records "Tile clock tree
-with split gates" and "Top sign-off, fifth run"). There the top reads
-+16.6 ps of setup slack and +17.8 ps of output setup slack at SS, +14.9 ps of
-hold slack at FF and 29.5 ps of port register skew at SS, draws 218.3 mW at
-virus power and drops 1.64% on VDD and 1.30% on VSS, and the tile draws
-14.68 mW and drops 0.35% and 0.32%.
+The figures below come from release 1.0, the layout of run ``clean-4``
+(``make signoff`` at commit 0a7e8c3 from an empty build folder, run record
+"Fourth clean sign-off run"), unless a figure names another run. Both
+levels of it pass every check of the sign-off command. The top reads
++14.7 ps of setup slack at SS, +11.4 ps of hold slack at FF and 44.3 ps of
+port register skew at SS, draws 212.8 mW at virus power and drops 1.52% on
+VDD and 1.32% on VSS, and the tile draws 14.98 mW and drops 0.35% and
+0.34%.
 
 Outline and floorplan
 ---------------------
@@ -188,15 +184,16 @@ Clocks and resets
    * - ``clk``
      - 0.9375 ns (1.0667 GHz)
      - 10 ns
-     - 570.0 / 441.1 / 367.6 ps, 1,795 port registers
+     - 571.0 / 442.9 / 368.3 ps, 1,795 port registers
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 151.3 / 112.8 / 91.8 ps, 183 port registers
+     - 150.0 / 112.2 / 91.5 ps, 183 port registers
 
 The arrivals are counted from the clock pin and come from the clocks check of
-``array-signoff-4``. The ``clk`` port registers lie within 28.3 ps of their
-mean at SS (limit 46.9 ps, 5% of the period), 23.7 ps at TT and 21.2 ps at FF.
+the top's sign-off in ``clean-4``. The ``clk`` port registers lie within
+44.3 ps of their mean at SS (limit 46.9 ps, 5% of the period), 34.0 ps at TT
+and 27.9 ps at FF.
 The chip clocks the decoder and the scorer to meet the port budgets counted
 from these arrivals (Port timing).
 
@@ -256,7 +253,7 @@ The first access after each reset is served:
 Bench runs ``+test=core_reset`` and ``+test=ring_reset`` assert each reset
 alone in mid-traffic and offer a beat or a ring message in the first cycle
 after it ends. Both pass on RTL and on the synthesized and final netlists in
-``array-signoff-4``. Both resets must be asserted after scan shift, and the
+the top's sign-off of ``clean-4``. Both resets must be asserted after scan shift, and the
 ring carries traffic only in functional mode, with the ``ring_clk`` period
 more than four ``clk`` periods.
 
@@ -279,12 +276,12 @@ are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
      - Mode
      - Outside delay
      - Inside share
-     - Worst setup slack at SS, ``array-signoff-4``
+     - Worst setup slack at SS, ``clean-4``
    * - ``hit_valid``, ``hit_data``
      - both
      - 420 ps in
      - 489.5 ps
-     - +5.9 ps, ``hit_data[97]`` to ``hit_ready``
+     - +14.7 ps, ``hit_valid`` to ``hit_ready``
    * - ``hit_ready``
      - both
      - 420 ps out
@@ -295,7 +292,7 @@ are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
      - both
      - 515 ps out
      - 394.5 ps
-     - +4.2 ps, ``lane_select[10]`` to ``feat_data[215]``
+     - +15.8 ps, ``lane_select[5]`` to ``feat_data[80]``
    * - ``feat_ready``
      - both
      - 515 ps in
@@ -325,8 +322,9 @@ are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
 
 The inside share is the period less the outside delay and the setup
 uncertainty. Every output is driven by a register. The worst hold slack at
-an output is +34.5 ps at FF, and at an input +8.9 ps at FF (``scan_in[20]``
-to ``issue_hits[39]``), both in ``array-signoff-4``. The only timing
+an output is +22.1 ps at FF (``feat_data[202]``), and at an input +11.4 ps
+at FF (``feat_ready`` to ``u_feature_buffer.out_select[2]``), both in the
+top's sign-off of ``clean-4``. The only timing
 exceptions are the reset inputs and the ``clk`` to ``ring_clk`` crossings,
 each bounded to one core period with no hold check.
 
@@ -335,8 +333,8 @@ in the same cycle. The input stage compares the query id ``hit_data[99:96]``
 with the loaded query and counts the shadow bank that an end marker
 ``hit_data[101]`` would take, so the path from those bits and ``hit_valid``
 to the ``hit_ready`` register is the longest of the hit interface, with
-+5.9 ps of setup slack at SS in ``array-signoff-4`` (it missed by 0.7 ps in
-``array-signoff-3``). The decoder must deliver them within the full 420 ps
++14.7 ps of setup slack at SS in ``clean-4`` (+5.9 ps in
+``array-signoff-4``, commit 40a34be). The decoder must deliver them within the full 420 ps
 budget. When a start beat of a query other than the loaded one is accepted,
 ``hit_ready`` falls in the next cycle and stays low until that beat leaves
 the input register, at edge 12 to 14 after acceptance (``M`` + 2 to
@@ -347,17 +345,15 @@ decoder should send the documents of one query together, since alternating
 queries on documents of 12 beats take up to 26 cycles a document.
 
 The top is signed off with the tiles' timing views. Flat timing of the whole
-array on the final netlists and parasitics (``make flat-timing``) reads, on
-``array-route-5`` with ``tile-route-3`` in the functional mode, +7.1 ps of
-setup slack at SS against +16.6 ps with the views, +8.7 ps of hold at FF,
-and boundary skew up to 73.4 ps against the specification's 30 ps, counted
-on every endpoint through the tile ports (run ``flat-route5-all``, commit
-0cab518, run record "Boundary skew of array-route-5 and what bounds it"). On
-``array-route-4`` it read -0.1 ps, +4.6 ps and 89.9 ps. On the top of
-``clean-1`` (commit 7a85888) it read -16.3 ps of setup at SS on the
-``hit_valid`` port path, +8.7 ps of hold and 94.2 ps of boundary skew (run
-record "First clean sign-off run"). A flat chip-level
-analysis should expect the same.
+array on the final netlists and parasitics of ``clean-4`` (``make
+flat-timing``, commit 0a7e8c3) reads the same worst paths as the views,
++14.7 ps of setup slack at SS and +11.4 ps of hold at FF, in both modes, and
+a boundary skew of 126.1 ps at SS and 105.7 ps at FF against the
+specification's 30 ps, counted on every endpoint through the tile ports.
+The best boundary skew, 73.4 ps at SS, came from ``array-route-5`` (run
+``flat-route5-all``, commit 0cab518, run record "Boundary skew of
+array-route-5 and what bounds it"). A flat chip-level analysis should
+expect the same.
 
 Scan
 ----
@@ -392,8 +388,9 @@ Scan
 
 The chains hold 45,176 flops. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. The lengths are those of the flow's chain reports, written
-at placement for the tile of ``tile-route-2`` (run record "Placement with
-scan") and for the top of ``array-route-4``.
+at placement for the tile of ``tile-route-2`` (commit 32d51f7, run record "Placement with
+scan") and for the top of ``array-route-4`` (commit 40a34be). The scan
+shift of ``clean-4`` passed through every chain.
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. Every clock
 gate takes ``scan_en`` as its test enable, so every gate is open during
@@ -405,14 +402,13 @@ tree to every scan flop and clock gate. The chip must change ``scan_en`` only
 while both clocks are stopped, or leave it several shift periods to settle
 before the next edge. It must be low in functional mode.
 
-In ``array-signoff-4`` the shift mode has +684.8 ps of setup slack at SS
-and +809.4 ps at FF, and +19.6 ps of hold slack at SS and +8.9 ps at FF.
-The scan shift simulation passed through all 22 chains of the final
-netlists of ``array-route-5`` and ``tile-route-3`` (``make scan-shift-array``,
-with the tile netlist in all eight tiles) and through both chains of the
-tile's final netlist (``make scan-shift-tile``), as it did on those of
-``array-route-4`` and ``tile-route-2`` (run record "Scan shift on the final
-netlists").
+In the top's sign-off of ``clean-4`` the shift mode has +681.9 ps of setup
+slack at SS and +807.9 ps at FF, and +28.8 ps of hold slack at SS and
++11.4 ps at FF. The scan shift simulation passed through all 22 chains of
+the final netlists of ``clean-4`` (``make scan-shift-array``, with the tile
+netlist in all eight tiles) and through both chains of the tile's final
+netlist (``make scan-shift-tile``), as it did on earlier layouts (run
+record "Scan shift on the final netlists").
 
 Power and IR drop
 -----------------
@@ -424,27 +420,28 @@ Power and IR drop
      - Power at TT
      - Source
    * - Virus, whole block
-     - 226.5 mW. The eight tiles count 127.7 mW, the twelve SRAMs 72.0 mW
-       (their Liberty power and the 3 mW each of the sign-off configuration)
-       and the top's own cells 26.8 mW.
-     - Sign-off power check of ``array-signoff-4``, over the sustained
+     - 212.8 mW, SRAMs counted with their Liberty power and the 3 mW each of
+       the sign-off configuration
+     - Sign-off power check of the top in ``clean-4``, over the sustained
        window of ``+test=virus`` (6,637.9 to 7,751.3 ns)
    * - Virus, one tile
-     - 15.96 mW (clock network 3.87 mW)
-     - Tile's sign-off run on ``tile-route-2``
+     - 14.98 mW
+     - Tile's sign-off in ``clean-4``
    * - Stream
-     - 176.2 mW of cells (clock network 42.9 mW) and 36.0 mW of SRAMs
-     - ``make idle-power`` on the final netlists of ``array-route-4`` and
-       ``tile-route-2``, sustained window of ``+test=stream``
+     - 135.7 mW of cells (clock network 27.3 mW) and 36.0 mW of SRAMs
+     - ``make idle-power-gate`` on the final netlists of ``clean-4``,
+       sustained window of ``+test=stream``
    * - Idle, clock running and no hits
-     - 22.2 mW of cells (clock network 64% of it) and 36.0 mW of SRAMs,
-       12.60% of the stream run's cell power (limit 15%)
-     - The same run of ``make idle-power``, idle window of ``+test=stream``
+     - 16.4 mW of cells (clock network 51.2% of it) and 36.0 mW of SRAMs,
+       12.07% of the stream run's cell power (limit 15%)
+     - The same run of ``make idle-power-gate``, idle window of
+       ``+test=stream``
 
-The sign-off takes its activity from a simulation without cell delays, so
-glitch power is left out. The stream and idle figures take RTL activity on
-the final netlists and are estimates. The tiles' clock gates are closed in
-the idle window.
+The sign-off and the stream and idle figures take their activity from
+simulations without cell delays, so glitch power is left out. The stream
+and idle figures come from a gate-level run of the final netlists with the
+final parasitics of both levels. The tiles' clock gates are closed in the
+idle window. All figures are from commit 0a7e8c3.
 
 The static IR limit is 3% per rail at 1.25 times virus power. The drop
 scales with the current, so the limit is 2.4% at virus power, and the drops
@@ -461,34 +458,34 @@ top's 2.0% from the bumps to the tile pins.
      - VSS
      - Share
    * - ``fea_tile``
-     - Tile sign-off on ``tile-route-2``
-     - 15.96 mW
-     - 0.31% (2.15 mV)
-     - 0.32% (2.26 mV)
+     - Tile sign-off in ``clean-4``
+     - 14.98 mW
+     - 0.35% (2.44 mV)
+     - 0.34% (2.35 mV)
      - 0.4%
    * - ``fea_array``
-     - ``array-signoff-4``
-     - 226.5 mW
-     - 1.62% (11.35 mV)
-     - 1.41% (9.85 mV)
+     - Top sign-off in ``clean-4``
+     - 212.8 mW
+     - 1.52% (10.6 mV)
+     - 1.32% (9.24 mV)
      - 2.0%
    * - Sum at virus power
      -
      -
-     - 1.93%
-     - 1.73%
+     - 1.87%
+     - 1.66%
      - 2.4%
    * - Sum at 1.25 x virus power
      -
      -
-     - 2.41%
-     - 2.16%
+     - 2.33%
+     - 2.07%
      - 3%
 
-The top's VDD drop peaks at a clock buffer of the westmost register region
-in the spine, and its VSS drop at the pins of ``u_tile_2``. The maps and the
-history of every grid and clock buffer change are in the run record "IR drop
-record". The check is static, with ideal supplies at the bump feed points.
+The top's VDD drop peaks at the program SRAM ``u_program.ram[3]`` and its
+VSS drop at ``u_tile_6``. The maps and the history of every grid and clock
+buffer change are in the run record "IR drop record". The check is static,
+with ideal supplies at the bump feed points.
 
 Hand-off views
 --------------
@@ -616,10 +613,10 @@ Estimates and unchecked items
   models are the project's own.
 - The PDK has no antenna rules, so no antenna check was run at either level.
   The chip's antenna check must cover the block.
-- The sign-off's DRC deck runs on a sample of windows. ``array-signoff-4``
-  ran it on 231 of the die's 1,152 windows, and the tile's sign-off on 36 of
-  99. The markers in rules that stock blocks break too (199,293 at the top,
-  13,144 in the tile) were not judged. The SRAMs entered DRC and LVS as their
+- The sign-off's DRC deck runs on a sample of windows. In ``clean-4`` it ran
+  on 231 of the top's 1,152 windows and 36 of the tile's 99. The markers in
+  rules that stock blocks break too (199,586 at the top, 13,276 in the tile)
+  were not judged. The SRAMs entered DRC and LVS as their
   LEF pins.
 - The PDK has no LVS deck. The sign-off traced the GDS's metal and vias to
   the cells' pins and extracted no device, and the top traced the tiles to
@@ -627,15 +624,15 @@ Estimates and unchecked items
 - IR drop is static. Dynamic drop and electromigration were not judged.
 - The PDK's extraction rules hold one model, so the slow and fast corners
   are timed with the same parasitics.
-- The flat timing of the whole array exceeds the boundary skew bound, and
-  its setup and hold slack lie under the 10 ps margin: +7.1 ps and +8.7 ps
-  with up to 73.4 ps of boundary skew on ``array-route-5`` and
-  ``tile-route-3`` (run record "Boundary skew of array-route-5 and what
-  bounds it"). At SS the derate and the kit's early and late pin
-  capacitances on the clock path that a tile's flops and their boundary
-  registers do not share keep every such pair above about 29 ps.
-- No ``make signoff`` from a clean checkout has passed at both levels. The
-  first, ``clean-1``, signed off the tile and stopped in the top's setup
-  ECO. The top's figures here are those of ``array-route-5``, whose steps
-  ran one by one; the top's placement stage did not repeat that layout in
-  ``clean-1``, although its tile, floorplan and grid did.
+- The flat timing of the whole array exceeds the boundary skew bound: 126.1 ps
+  at SS on ``clean-4`` (commit 0a7e8c3), and 73.4 ps at best on
+  ``array-route-5`` and ``tile-route-3`` (run record "Boundary skew of
+  array-route-5 and what bounds it"). At SS the derate and the kit's early
+  and late pin capacitances on the clock path that a tile's flops and their
+  boundary registers do not share keep every such pair above about 29 ps.
+  Its setup and hold slack, +14.7 ps and +11.4 ps on ``clean-4``, hold the
+  10 ps margin.
+- The block is not signed off, because of the boundary skew. ``clean-4``,
+  ``make signoff`` from an empty build folder, gives SIGNOFF PASS at both
+  levels and passes every other project script, the hand-off read-back
+  with the view pairs run on its final files after the run.
