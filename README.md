@@ -236,7 +236,8 @@ committed.
 | `LEVEL.MODE.CORNER.sdc` | constraints of `func` and `shift` at SS, TT and FF in plain SDC, with each port budget's reference arrival written as a number for that corner |
 
 The plain constraints time the extracted netlist within 0.05 ps of the
-project's constraints on the final database. Each pair of views starts from
+project's constraints on the final database (clean-4, commit 0a7e8c3, read back
+with the hand-off rules of dbd0a49). Each pair of views starts from
 OpenSTA's model writer and is moved onto the extracted netlist's own port
 timing under the plain constraints of its corner, so that read together they
 give the netlist's worst setup and hold slack at every port bit. The
