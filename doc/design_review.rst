@@ -274,9 +274,10 @@ layout of ``array-route-5`` are marked open.
        with 10 ps more margin, so a path can be short by up to 21 ps flat.
      - High
      - Set the margin from the gap measured on the current views at SS and
-       FF, and repair the rest from flat timing. Open: the top's hold margin
-       (15 ps) was set from the sign-off's readings, not from the views'
-       gap, and no repair reads flat timing. On ``clean-4``
+       FF, and repair the rest from flat timing. Open: paths across a tile
+       edge are still repaired with 10 ps above the top's 15 ps hold margin,
+       not a margin measured from the views' gap, and no repair reads flat
+       timing. On ``clean-4``
        flat timing read +14.8 ps as the least hold slack at FF of the paths
        to every endpoint through the tile ports, so none came short there.
      - Flat timing, hold on every path through the tile ports
