@@ -5,19 +5,19 @@ fea_array,bench_idle_end_ns,7844.12
 fea_array,bench_idle_start_ns,7243.81
 fea_array,bench_sustained_end_ns,7751.26
 fea_array,bench_sustained_start_ns,6637.86
-fea_array,cell_area_um2,4562.14
+fea_array,cell_area_um2,4562.21
 fea_array,core_area_um2,113936
 fea_array,die_area_um2,113936
 fea_array,excepted_endpoints,600
 fea_array,exceptions,18
-fea_array,hold_slack_ns,0.011418
+fea_array,hold_slack_ns,0.011712
 fea_array,max_delays_ns,0.9375
 fea_array,period_ns,0.9375
 fea_array,power_mw,212.779
-fea_array,setup_slack_ns,0.01465
+fea_array,setup_slack_ns,0.013055
 fea_array,synth_cells,24225
 fea_array,timed_endpoints,29264
-fea_array,wire_length_um,558337
+fea_array,wire_length_um,558339
 fea_tile,bench_doc_interval_cycles,12
 fea_tile,bench_hits_per_cycle,4
 fea_tile,bench_idle_end_ns,7844.12
