@@ -329,6 +329,26 @@ table.
      - 0
      - 0 after the ECO
      - 4,562 (the sign-off's cell area)
+   * - clean-5, tile
+     - 9630f7b
+     - ``fea_tile``
+     - GDS, sign-off
+     - +37.9
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 5,258 (the sign-off's cell area)
+   * - clean-5, top
+     - 9630f7b
+     - ``fea_array``
+     - GDS, sign-off
+     - +13.1
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 after the ECO
+     - 4,562 (the sign-off's cell area)
 
 Records
 -------
@@ -368,3 +388,4 @@ Records
    clean_signoff_2
    clean_signoff_3
    clean_signoff_4
+   clean_signoff_5

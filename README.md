@@ -8,9 +8,9 @@ ten feature words of 512 bits. The top (`fea_array`) holds the input stage,
 the broadcast and drain pipelines, eight program SRAMs, four feature SRAMs
 and a configuration ring on its own clock.
 
-![Floorplan of the final layout of clean-4](runs/images/fea_array_floorplan.png)
+![Floorplan of the final layout of clean-5](runs/images/fea_array_floorplan_clean_5.png)
 
-*Final layout of clean-4, 477.36 x 238.68 um, drawn from its DEF
+*Final layout of clean-5, 477.36 x 238.68 um, drawn from its DEF
 without wires (`make pictures`). The eight tiles stand above and below the
 spine, which holds the program SRAM pairs (P0 to P7) and the feature SRAM
 pairs (F0 to F3). The top's cells, shaded by placed area, lie along the
@@ -20,19 +20,18 @@ edge.*
 
 The block is not signed off yet. It is signed off when one `make signoff`
 from a clean checkout gives SIGNOFF PASS at both levels and every project
-script passes. The latest run, clean-4 (commit 0a7e8c3, an empty build
-folder, THREADS=8), gives SIGNOFF PASS at both levels: the tile with +37.9 ps
-of setup at SS and +15.5 ps of hold at FF, the top with +14.7 ps and
-+11.4 ps, both above the specification's 10 ps of margin. Every project
-script passed except two. Flat timing holds the margin (+14.7 ps setup, +11.4 ps
-hold) but misses the 30 ps boundary skew (126.1 ps at SS), which three
-attempts on this clock structure have missed and which stays open with its
-cause (run record "Boundary skew of array-route-5 and what bounds it"). The
-hand-off read-back failed on the model writer's views; with the late and
-early view pairs of commit dbd0a49 it passes on clean-4's final files at
-both levels and every corner, run after the clean run in its folder. The
-gate-level idle power is 12.07% of full load (run record "Fourth clean
-sign-off run"). signoff/pending lists every open item with its figure.
+script passes. The latest run, clean-5 (commit 9630f7b, an empty build
+folder, THREADS=8, 2 h 59 min), gives SIGNOFF PASS at both levels: the tile
+with +37.9 ps of setup at SS and +15.5 ps of hold at FF, the top with
++13.1 ps and +11.7 ps, both above the specification's 10 ps of margin.
+Every project script passed but one, the hand-off read-back of both levels
+included. Flat timing holds the margin (+13.1 ps setup, +11.7 ps hold) but
+misses the 30 ps boundary skew (126.1 ps at SS), which three attempts on
+this clock structure have missed and which stays open with its cause (run
+record "Boundary skew of array-route-5 and what bounds it"), so `make
+signoff` fails on that step alone. The gate-level idle power is 12.07% of
+full load (run record "Fifth clean sign-off run"). signoff/pending lists
+every open item with its figure.
 
 ## Release 1.0
 
@@ -55,6 +54,16 @@ missed and which signoff/pending lists with its cause.
 | Idle power, gate-level | | 12.07% of full load |
 | Cells in the final netlist | 40,680 | 33,164 |
 
+clean-5 (commit 9630f7b, which differs from 0a7e8c3 in hand-off rules,
+scripts and documents, not in the stages that build the layouts) rebuilt
+the release from an empty folder and wrote and read back the view pairs inside its own
+`make signoff`. Its tile equals the release's byte for byte; its top
+repeated the release up to global routing, and its detailed routing came
+out different, with +13.1 ps of setup at SS, +11.7 ps of hold at FF and
+33,165 cells. Its figures are in the table of targets below and in the run
+record "Fifth clean sign-off run". The release's hand-off files remain those
+of clean-4.
+
 ## RTL freeze
 
 The RTL is frozen as of commit 94260f0. The tile holds M = 10 machines. The
@@ -69,31 +78,31 @@ from a report, a review or a failing test, written in its commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +37.9 ps setup at SS, +15.5 ps hold at FF, routed and extracted, SIGNOFF PASS | tile sign-off of clean-4 | 0a7e8c3 |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +14.7 ps setup at SS, +11.4 ps hold at FF with the tiles' views, SIGNOFF PASS; flat timing of both netlists the same, +14.7 ps and +11.4 ps | top sign-off and `make flat-timing` of clean-4 | 0a7e8c3 |
+| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +37.9 ps setup at SS, +15.5 ps hold at FF, routed and extracted, SIGNOFF PASS | tile sign-off of clean-5 | 9630f7b |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +13.1 ps setup at SS, +11.7 ps hold at FF with the tiles' views, SIGNOFF PASS; flat timing of both netlists the same, +13.1 ps and +11.7 ps | top sign-off and `make flat-timing` of clean-5 | 9630f7b |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
 | Query switch (exception) | start beat at state by edge M + 11 | 21 | `make latency` | 744d0d8 |
-| SLVT share | at most 35% of cells | 10.8% tile, 1.9% top (final netlists) | `make slvt-final` in clean-4 | 0a7e8c3 |
+| SLVT share | at most 35% of cells | 10.8% tile, 1.9% top (final netlists) | `make slvt-final` in clean-5 | 9630f7b |
 | Tile shape | square within 1.2:1, 56% start | 102.600 x 85.860 um (1.195:1), 56% start | tile-place-2 | dec4f14 |
 | Die outline | 2:1 | 477.36 x 238.68 um | floorplan in `make ci` | dec4f14 |
 | Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
-| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.349% (VDD) and 0.336% (VSS) at 14.98 mW; top 1.516% and 1.320% at 212.78 mW; 2.33% and 2.07% at 1.25 x virus power for both levels together | sign-off of clean-4, runs/ir_record.rst | 0a7e8c3 |
-| Idle power | at most 15% of full load | 12.07% on the final netlists, from gate-level activity of the stream run (16.37 mW idle against 135.65 mW sustained, standard cells; the clock network 51.2% of idle cell power); 10.00% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-4 | 0a7e8c3 |
-| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-4 | 0a7e8c3 |
-| Boundary skew | 30 ps at every tile boundary | 126.1 ps at SS and 105.7 ps at FF on every endpoint through the tile ports, fails (best 73.4 ps at SS and 63.9 ps at FF on array-route-5); at SS no balance of this clock structure can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` in clean-4; array-route-5 | 0a7e8c3; 0cab518 on the layouts of b446a47 and aca4282 |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.349% (VDD) and 0.336% (VSS) at 14.98 mW; top 1.516% and 1.320% at 212.78 mW (clean-5 reads the same); 2.33% and 2.07% at 1.25 x virus power for both levels together (clean-4) | sign-off of clean-5 and clean-4, runs/ir_record.rst | 9630f7b, 0a7e8c3 |
+| Idle power | at most 15% of full load | 12.07% on the final netlists, from gate-level activity of the stream run (16.37 mW idle against 135.65 mW sustained, standard cells; the clock network 51.2% of idle cell power); 10.00% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-5 | 9630f7b |
+| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-5 | 9630f7b |
+| Boundary skew | 30 ps at every tile boundary | 126.1 ps at SS and 105.7 ps at FF on every endpoint through the tile ports, fails (best 73.4 ps at SS and 63.9 ps at FF on array-route-5); at SS no balance of this clock structure can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` in clean-5; array-route-5 | 9630f7b; 0cab518 on the layouts of b446a47 and aca4282 |
 
 The tile draws 14.98 mW and the top 212.78 mW at TT over the virus run's
 sustained window, by the sign-off's power check on the extracted final
-netlists of clean-4.
+netlists of clean-5 (and of clean-4).
 
 Cell counts: the tile synthesizes to 34,841 cells and holds 40,680 in its
 final netlist with scan, the clock tree and repair buffers. The top without
 its tiles synthesizes to 24,225 cells (the limit for the synthesized
-netlist is 39,000) and holds 33,164 cells in its final netlist (clean-4). The
+netlist is 39,000) and holds 33,165 cells in its final netlist (clean-5). The
 statement of work estimated 24,500 cells a tile, so the tile holds ten
 machines rather than the planned twelve (run record "Trial synthesis of the
 tile").
@@ -106,7 +115,7 @@ exact bound.
 
 ## Open items and known weaknesses
 
-- Boundary skew. Flat timing of clean-4 reads 126.1 ps at SS and 105.7 ps
+- Boundary skew. Flat timing of clean-5 reads 126.1 ps at SS and 105.7 ps
   at FF against 30 ps (73.4 and 63.9 ps on array-route-5, the best). At SS a
   pair of boundary registers that share a regional root reads its hold skew
   58.8 to 75.8 ps above its setup skew, from the derate and the kit's early
@@ -122,12 +131,16 @@ exact bound.
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
   design repair buffered 849 nets where array-route-5 had buffered 848 with
-  the same inputs and thread count; clean-2, clean-3 and clean-4 built
-  identical tiles.
+  the same inputs and thread count. In clean-5 the top repeated clean-4 up
+  to global routing, but the detailed router made a different layout at the
+  same thread count (348,366 vias against 348,188), which moved the top's
+  setup slack from +14.7 to +13.1 ps and its hold slack from +11.4 to
+  +11.7 ps. clean-2 to clean-5 built identical tiles.
 - The hold ECO's router stops with DRT-1231 where a kept wire meets a pin
   inside a router box that holds none of the pin's access points. The stage
   clears that net's wires and starts the router again, up to six sessions;
-  clean-4 needed two. The cause inside the router was not traced further.
+  clean-4 and clean-5 needed two, both on the same pin. The cause inside
+  the router was not traced further.
 - The top's paths across a tile edge get 10 ps more hold margin in repair
   and the ECO, because the tile's writer view reads them up to 31 ps better
   than its netlist.
@@ -135,20 +148,20 @@ exact bound.
   which start from OpenSTA's model writer and are moved arc by arc onto the
   extracted netlist's port timing under the plain constraints of the
   corner. The read-back therefore matches them by construction at those
-  constraints' drivers and loads (within 0.01 ps on clean-4's final files),
+  constraints' drivers and loads (within 0.01 ps on clean-5's final files),
   and catches wrong, stale or badly read files rather than modelling error.
-  Off that point it was measured once by hand: with BUFx2 driving every
+  Off that point it was measured once by hand, on clean-4: with BUFx2 driving every
   input and 6 fF loads the top's netlist moved by up to 22.7 ps and the pair
   followed within 5.9 ps, optimistic on `ring_in_valid` hold. Setup and hold
   values do not follow the input or clock slew, the reset checks hold only
   under their `set_max_delay -ignore_clock_latency` bound, shift mode has
   no view, and the scan ports that reach the tiles carry the tile writer
-  view's error of up to about 30 ps of hold. The read-back was not run by
-  clean-4's own `make signoff`, which failed it on the writer's views.
+  view's error of up to about 30 ps of hold. clean-5's `make signoff` wrote
+  the pairs and passed the read-back inside the run.
 - Idle power is measured on a gate-level run without delays, so glitch
   power is left out and full load is underestimated.
 - The scan shift passes through all 22 chains of the final netlists of
-  clean-4, as it did on array-route-5 and tile-route-3. The run script
+  clean-5, as it did on clean-4, array-route-5 and tile-route-3. The run script
   reports a stopped build step as a failure (run record "Scan shift on the
   final netlists").
 - The top's clock tree still balances its leaves with whole delay buffers
@@ -236,8 +249,8 @@ committed.
 | `LEVEL.MODE.CORNER.sdc` | constraints of `func` and `shift` at SS, TT and FF in plain SDC, with each port budget's reference arrival written as a number for that corner |
 
 The plain constraints time the extracted netlist within 0.05 ps of the
-project's constraints on the final database (clean-4, commit 0a7e8c3, read back
-with the hand-off rules of dbd0a49). Each pair of views starts from
+project's constraints on the final database (clean-5, commit 9630f7b, read back
+inside that run's `make signoff`). Each pair of views starts from
 OpenSTA's model writer and is moved onto the extracted netlist's own port
 timing under the plain constraints of its corner, so that read together they
 give the netlist's worst setup and hold slack at every port bit. The
