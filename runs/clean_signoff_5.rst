@@ -161,3 +161,32 @@ setup slack by 1.6 ps and its hold slack by 0.3 ps. The README lists this
 among the known weaknesses.
 
 The block is not signed off: flat timing misses the boundary skew.
+
+Release runs
+------------
+
+``signoff run --release`` ran at both levels on the run's build, with the
+checkout moved to commit 96c6c9b, which adds the run's ``runs/signoff.csv``
+and changes no flow, constraint or sign-off file, each with its own output
+folder::
+
+    signoff run signoff/fea_tile.toml --release -j 4 --out build/release/fea_tile
+    signoff run signoff/fea_array.toml --release -j 8 --out build/release/fea_array
+
+Both passed, and their record checks matched the figures that the run had
+written into ``runs/signoff.csv`` (20 of 20 for the tile, 21 of 21 for the
+top)::
+
+    SIGNOFF PASS fea_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fea_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check reads not applicable in that folder because the clone has no
+locked limits beside it; ``signoff lock`` passes in the project's checkout.
+The release bars do not cover the project's own scripts, so the boundary
+skew stays open beside these passes.
+
+The floorplan picture of the top's final layout
+(``images/fea_array_floorplan_clean_5.png``, shown in the README) was drawn
+from the run's DEF with the commands of ``make pictures``, outside make so
+that no stage could be rebuilt. The tile's picture equals that of
+``clean-4`` byte for byte.

@@ -60,8 +60,9 @@ the release from an empty folder and wrote and read back the view pairs inside i
 `make signoff`. Its tile equals the release's byte for byte; its top
 repeated the release up to global routing, and its detailed routing came
 out different, with +13.1 ps of setup at SS, +11.7 ps of hold at FF and
-33,165 cells. Its figures are in the table of targets below and in the run
-record "Fifth clean sign-off run". The release's hand-off files remain those
+33,165 cells. `signoff run --release` passed on its build at both levels
+(27 and 29 passed). Its figures are in the table of targets below and in
+the run record "Fifth clean sign-off run". The release's hand-off files remain those
 of clean-4.
 
 ## RTL freeze
