@@ -352,3 +352,98 @@ layout of ``array-route-5`` are marked open.
      - Hold at FF is repaired with the SRAM's extra margin at global
        routing. Unchanged by this structure.
      - Sign-off hold at FF on every SRAM pin
+
+Review of the early boundary register plan
+------------------------------------------
+
+The plan "Plan: early boundary registers", which is not built, was reviewed
+against the requirements and the specification before any work on it. The
+review read those two documents and the plan alone. Every finding is open
+until the plan is built and its check has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 34 8 24 12
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The balance allowance leaves nothing for spread
+     - The worst gap of ``array-route-5`` is 0.146 of the unshared path
+       (75.8 ps on 520 ps), not 0.13. At 140 ps a side that gives 41 ps and
+       leaves 9.5 ps under 30 ps for the spread of both branches, the
+       difference between a column's north and south tile, whole-buffer
+       steps and the tracking of the two sides from SS to FF. Arithmetic on
+       the plan's figures, not a measured failure.
+     - High
+     - Budget the skew as half the gap, half the summed spreads and a
+       corner offset. Lower the tile branch (for example to 60 ps, about
+       100 ps a side) until the sum is under 30 ps at SS and FF, and trim
+       each column with delays chosen at both corners.
+     - Spread and skews of the tile's boundary flops after its tree at SS
+       and FF, then flat timing by column at both corners
+   * - B2
+     - The boundary registers move earlier than the plan states
+     - The top's boundary registers move from 230 to 260 ps below the
+       regional root to about 140 ps, 90 to 130 ps earlier at SS. Setup
+       into the 936 registers that drive tile inputs (+118.0 ps) falls
+       under the 10 ps margin beyond a move of 108 ps. Inside the tile the
+       move is 53 to 137 ps at SS, so hold out of the input register can
+       lose about 65 ps at FF, not 45. A doubt until the arrivals are
+       listed.
+     - Take out the buffer level that every region tree carries to follow
+       the present tile latency, so that the registers around the column
+       registers move earlier with them.
+     - Clock arrival of every moved register on ``clean-5`` at SS and FF
+       against its planned arrival and its worst slack
+   * - B3
+     - The cost table leaves out gate enables and resets
+     - ``beat_valid``, ``program_valid`` and ``drain_request`` also feed
+       the enables of the tile's inferred gates, whose clock pins come a
+       gate delay ahead of their flops, so those enables lose more hold
+       than any flop. ``tile_rst_n`` reaches every reset flop of the tile.
+       In the top, ``rst_n`` resets the valid bits of the column drain
+       registers, a path into an early register. No hold figure at SS is
+       given, where the move is twice that at FF.
+     - List every endpoint ahead of and behind the moved registers,
+       clock gating checks included, with slack at SS and FF, and make
+       sure hold repair takes the gates' enable pins as endpoints.
+     - Hold reports of both levels at SS and FF, gating checks and reset
+       fan-out, before and after
+   * - B4
+     - The tile's view may not carry the boundary latency
+     - The top balances each column against the latency of the tile's
+       boundary pins in the tile's view. A view that still carries a
+       latency near the mean of the tile's flops (about 190 ps at SS) puts
+       each column about 90 ps late, and the 10 ps of extra hold margin at
+       the tile edge was set for the present view's error. Only flat timing
+       at the end would show it. A doubt.
+     - Write the view's boundary latency from the boundary flops at SS and
+       FF, and set the extra margin from the new view's error.
+     - Arcs of the tile's view against the tile's netlist on the boundary
+       pins at both corners, before the top's tree
+   * - B5
+     - Scan links between early and late flops need more hold repair
+     - A link from a boundary flop at 90 to 100 ps to a tile flop at up to
+       226.6 ps has up to about 135 ps of skew at SS and 65 ps at FF, more
+       than any functional path of the plan, and a shift simulation without
+       delays cannot show it.
+     - Stitch each level's early registers as one segment at the end of
+       their chains, entered once from a later flop.
+     - Shift-mode hold on the scan inputs in the sign-off, and the count of
+       hold buffers on scan links
+   * - B6
+     - The port skew reference may move
+     - The tile's port registers will lead its other flops by 53 to
+       137 ps. If the sign-off's port skew counts from a register on the
+       other branch, it reads skew of that size, and "the port budgets move
+       with it" would change a specified figure. A doubt, since the
+       reference register was not looked up.
+     - Name each level's reference register, show where it sits, and keep
+       the specified port budgets unchanged.
+     - The tile's port budget and skew checks in the sign-off on its
+       first routed database

@@ -1,0 +1,127 @@
+Plan: early boundary registers
+==============================
+
+Status: planned, not built. The flow builds the clock structure of the
+specification's sections "Clock gating" and "Tile clock latency". This plan
+is the fourth attempt at the specification's boundary skew of 30 ps at
+every tile boundary. It changes the clock structure of both levels and no
+RTL.
+
+Why the structure must change
+-----------------------------
+
+The skew of a path across a tile edge is its capture clock arrival less its
+launch clock arrival, with the reconvergence credit of their common path,
+at SS and FF with the 5% derate (specification, "Tile clock latency"). For
+a pair of registers the hold skew (late capture against early launch) lies
+above the setup skew (early capture against late launch) by about 0.13 of
+the clock path that the two do not share: 0.1 from the derate and the rest
+from the kit's early and late pin capacitances. No balance moves that gap,
+so the larger of the two skews is at least half of it.
+
+Today nothing below the regional root is shared. The tile's flops lie one
+gate stage, one tile gate and the tile's tree behind the regional root, and
+the top's boundary registers hang on the region's register tree, balanced
+to them. On ``array-route-5`` the unshared path was 230 to 260 ps a side at
+SS, and the gap 58.8 to 75.8 ps (run record "Boundary skew of
+array-route-5 and what bounds it"). Inside the tile the flops lie 153.3 to
+226.6 ps behind the ``clk`` pin at SS (tile report of ``clean-5``). To
+leave 10 ps for balance under 30 ps, the gap must stay under about 40 ps,
+which allows about 150 ps of unshared path a side.
+
+The three earlier attempts moved the point where the two paths part
+(a trunk of their own, the regional roots, column trees), but each left the
+tile's own tree, about 180 ps, on the tile's side of the split. This plan
+shortens the clock path of the boundary registers on both sides instead.
+
+Structure
+---------
+
+1. Tile. The tile's boundary registers are its input register
+   (``tile_rst_n``, ``beat_valid``, ``beat_end``, ``program_valid``,
+   ``drain_request``, ``beat_hits``, ``program_index``, ``program_word``:
+   169 flops) and its output register (``drain_valid``, ``drain_data``:
+   65 flops). None is behind an inferred clock gate. They get a branch of
+   their own from a buffer at the ``clk`` pin, built before the main tree
+   and kept out of it, with a target of 90 to 100 ps at SS. Every other
+   register keeps the present tree.
+2. Top. For each tile column, the registers that drive the column's tile
+   inputs or take its tile outputs leave the region's register tree and
+   hang on a branch below the last buffer ahead of the column's two tile
+   gates, so that they share the clock path down to that buffer with the
+   tiles' boundary registers. The branch is balanced against the tile's
+   boundary registers, which the tile's timing view gives as the latency of
+   its boundary pins, not against the mean of the tile's flops.
+3. Budget. Below the shared buffer, the tile's side is the tile gate
+   (about 35 ps) and the tile's branch, and the top's side its own branch:
+   about 130 to 140 ps each at SS, for a gap of about 35 ps and up to 12 ps
+   for balance.
+
+What it costs
+-------------
+
+Registers on the short branches are clocked earlier than the registers that
+feed them or that they feed, by about 80 to 100 ps at SS and about half that
+at FF. The figures below are the slack of those paths now, measured once by
+hand on the final files of ``clean-5`` (functional mode, the top with the
+tiles' views) and in the tile's reports of ``clean-5``; make did not run
+the measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Now
+     - After the change
+   * - Tile, into the output register (drain group)
+     - setup +183.4 ps at SS
+     - about 100 ps less setup
+   * - Tile, out of the input register (match and config stages)
+     - hold +21.5 ps at FF (match), +21.3 ps (config)
+     - about 45 ps less hold at FF: hold buffers on the input register's
+       fan-out, setup at SS about unchanged (match +112.0 ps)
+   * - Top, into the 936 registers that drive tile inputs
+     - setup +118.0 ps at SS, hold +17.9 ps at FF
+     - about 90 ps less setup at SS
+   * - Top, out of the 524 registers that take tile outputs
+     - setup +67.1 ps at SS, hold +14.6 ps at FF
+     - about 45 ps less hold at FF: hold buffers
+
+Scan chains are stitched by place and join early and late registers, so
+shift mode gets hold paths of the same size, repaired with ``scan_en``
+free as now. The tile's and the top's port budgets count from the
+reference register that the sign-off names; where that register moves to a
+short branch, the port budgets move with it.
+
+Checks
+------
+
+- Flat timing of both final netlists, at SS and FF in both modes, on every
+  endpoint through the tile ports: boundary skew at most 30 ps, setup and
+  hold at least +10 ps.
+- The sign-off command at both levels, with the 10 ps margin.
+- Scan shift through every chain of both final netlists.
+- Clock summary before and after for both levels: insertion, spread, clock
+  and hold buffers, clock power; idle power at most 15% of full load.
+- Virus IR maps of both levels before and after, since clock buffers
+  change.
+- No RTL changes, so the bench, mutants, coverage and equivalence stand;
+  the sign-off reruns them.
+
+Open points
+-----------
+
+The design review's table "Review of the early boundary register plan"
+lists six findings on this plan (B1 to B6), all open. The most severe, B1,
+is that a tile branch of 90 to 100 ps leaves too little of the 30 ps for
+the spread of the branches, so the target falls to about 60 ps when the
+plan is built. The points below were known before the review.
+
+- The tile's builder today clusters its sinks and inserts the tree in one
+  call. A branch built first must stay out of the main tree's balance, and
+  the main tree's spread (73 ps) is not changed by this plan.
+- The top's boundary registers of column 3 stand west of it, in the next
+  region (run record "Top with column boundary trees"); their branch then
+  runs from the column's buffer across the region edge.
+- The gap figure of 0.13 is from ``array-route-5`` and may differ on short
+  branches, where wire is a larger share of the delay.

@@ -127,7 +127,11 @@ exact bound.
   own (array-route-4, 89.9 ps), on the regional roots (array-route-5), and
   column boundary trees (array-route-6, 97.3 ps, not kept). The worst skews
   lie on the drain paths, which the balance by mean does not see apart from
-  the inward paths (design review, findings C2 and C7).
+  the inward paths (design review, findings C2 and C7). A fourth attempt
+  is planned and not built: the boundary registers of both levels on short
+  branches that share the clock down to the buffer ahead of each column's
+  tile gates ("Plan: early boundary registers" in doc/, with the design
+  review's findings on it).
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
@@ -267,6 +271,7 @@ Python 3.
 The documents are reStructuredText in doc/: the Clevedon-FEA specification
 (the design, its floorplan, clocking, budgets and checks), the Interface
 document (ports, formats, machine function, ring messages, resets), the
-Integration notes and the Design review (faults found in the plan and while
-building, with the tests that cover them). runs/ holds the table of runs
+Integration notes, the Design review (faults found in the plan and while
+building, with the tests that cover them) and the plan of the next clock
+change, early boundary registers, which is not built. runs/ holds the table of runs
 and a record of each run that decided something.
