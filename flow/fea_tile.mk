@@ -193,3 +193,15 @@ tile-early: $(TILE_BUILD)/global_place/fea_tile.odb
 
 LEVELS += tile
 CI_TARGETS += tile-ci tile-early
+
+# trial of a boundary branch from the plan of early boundary registers, outside the flow: the tree
+# stage on the placed tile with the input and output registers on a branch of their own
+TILE_BOUNDARY_FLOPS := 228
+TILE_BOUNDARY_GROUP_SIZE := 16
+TILE_BOUNDARY_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+TILE_BOUNDARY_MIDS := 1
+.PHONY: tile-boundary-trial
+tile-boundary-trial: $(TILE_BUILD)/place/fea_tile.odb
+	$(call openroad,$(TILE_BUILD)/boundary_trial/trial.log,flow/fea_tile/boundary_trial.tcl,$(tile_env) \
+	  TILE_BOUNDARY_FLOPS=$(TILE_BOUNDARY_FLOPS) TILE_BOUNDARY_GROUP_SIZE=$(TILE_BOUNDARY_GROUP_SIZE) \
+	  TILE_BOUNDARY_LEAF_BUFFER=$(TILE_BOUNDARY_LEAF_BUFFER) TILE_BOUNDARY_MIDS=$(TILE_BOUNDARY_MIDS))
