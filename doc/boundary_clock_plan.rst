@@ -39,9 +39,9 @@ Structure
 
 1. Tile. The tile's boundary registers are its input register
    (``tile_rst_n``, ``beat_valid``, ``beat_end``, ``program_valid``,
-   ``drain_request``, ``beat_hits``, ``program_index``, ``program_word``:
-   169 flops) and its output register (``drain_valid``, ``drain_data``:
-   65 flops). None is behind an inferred clock gate. They get a branch of
+   ``drain_request``, ``beat_hits`` with its code bits ``beat_codes``,
+   ``program_index``, ``program_word``: 163 flops after synthesis) and its
+   output register (``drain_valid``, ``drain_data``: 65 flops). None is behind an inferred clock gate. They get a branch of
    their own from a buffer at the ``clk`` pin, built before the main tree
    and kept out of it, with a target of 90 to 100 ps at SS. Every other
    register keeps the present tree.
@@ -115,7 +115,13 @@ The design review's table "Review of the early boundary register plan"
 lists six findings on this plan (B1 to B6), all open. The most severe, B1,
 is that a tile branch of 90 to 100 ps leaves too little of the 30 ps for
 the spread of the branches, so the target falls to about 60 ps when the
-plan is built. The points below were known before the review.
+plan is built. The run record "Tile boundary branch trial" built the
+tile's branch by hand on the placed tile of ``clean-5``: one root and one
+leaf level clock the 228 boundary registers 114 to 135 ps after the port at
+SS, about 91 ps ahead of the other registers, with 20.8 ps of spread, and
+repair at the tree stage met the same setup and hold slack in the same
+area. That is short of both targets. The points below were known before the
+review.
 
 - The tile's builder today clusters its sinks and inserts the tree in one
   call. A branch built first must stay out of the main tree's balance, and

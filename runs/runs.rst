@@ -349,6 +349,16 @@ table.
      - 0
      - 0 after the ECO
      - 4,562 (the sign-off's cell area)
+   * - tile-boundary-trial
+     - def0a45
+     - ``fea_tile``
+     - clock tree and repair (trial)
+     - +50.6
+     - 0
+     - +21.5 (both corners)
+     - not run
+     - not run
+     - 5,288 (design area)
 
 Records
 -------
@@ -389,3 +399,4 @@ Records
    clean_signoff_3
    clean_signoff_4
    clean_signoff_5
+   tile_boundary_trial

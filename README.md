@@ -131,7 +131,10 @@ exact bound.
   is planned and not built: the boundary registers of both levels on short
   branches that share the clock down to the buffer ahead of each column's
   tile gates ("Plan: early boundary registers" in doc/, with the design
-  review's findings on it).
+  review's findings on it). A trial of the tile's branch alone
+  (`make tile-boundary-trial`, run record "Tile boundary branch trial")
+  clocked the boundary registers 114 to 135 ps after the tile's port at SS,
+  about 91 ps ahead of the others, which is short of the plan's target.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
@@ -231,7 +234,9 @@ layout after that ECO), `make array-gds`,
 sign-off configuration), `make pictures` (floorplan pictures from the final
 DEF), `make ir-record-maps` (small IR maps of one sign-off run) and
 `scripts/clock_summary.py` (insertion, spread, clock and hold buffers and
-clock power of a routed level).
+clock power of a routed level). `make tile-boundary-trial` is a trial
+outside the flow: the tile's tree stage with its boundary registers on a
+branch of their own, written to `build/fea_tile/boundary_trial`.
 
 ## Hand-off
 
