@@ -22,10 +22,10 @@ so the larger of the two skews is at least half of it.
 Today nothing below the regional root is shared. The tile's flops lie one
 gate stage, one tile gate and the tile's tree behind the regional root, and
 the top's boundary registers hang on the region's register tree, balanced
-to them. On ``array-route-5`` the unshared path was 230 to 260 ps a side at
+to them. On ``array-route-5`` (commit 0cab518) the unshared path was 230 to 260 ps a side at
 SS, and the gap 58.8 to 75.8 ps (run record "Boundary skew of
 array-route-5 and what bounds it"). Inside the tile the flops lie 153.3 to
-226.6 ps behind the ``clk`` pin at SS (tile report of ``clean-5``). To
+226.6 ps behind the ``clk`` pin at SS (tile report of ``clean-5``, commit 9630f7b). To
 leave 10 ps for balance under 30 ps, the gap must stay under about 40 ps,
 which allows about 150 ps of unshared path a side.
 
@@ -63,9 +63,10 @@ What it costs
 Registers on the short branches are clocked earlier than the registers that
 feed them or that they feed, by about 80 to 100 ps at SS and about half that
 at FF. The figures below are the slack of those paths now, measured once by
-hand on the final files of ``clean-5`` (functional mode, the top with the
-tiles' views) and in the tile's reports of ``clean-5``; make did not run
-the measurement.
+hand on the final files of ``clean-5`` (commit 9630f7b, functional mode, the top with the
+tiles' views) and in the tile's reports of ``clean-5``. Make did not run
+the measurement of the top. Its tool lines are in the run record "Fifth
+clean sign-off run".
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +117,7 @@ lists six findings on this plan (B1 to B6), all open. The most severe, B1,
 is that a tile branch of 90 to 100 ps leaves too little of the 30 ps for
 the spread of the branches, so the target falls to about 60 ps when the
 plan is built. The run record "Tile boundary branch trial" built the
-tile's branch by hand on the placed tile of ``clean-5``: one root and one
+tile's branch by hand on the placed tile of ``clean-5`` (commit def0a45): one root and one
 leaf level clock the 228 boundary registers 114 to 135 ps after the port at
 SS, about 91 ps ahead of the other registers, with 20.8 ps of spread, and
 repair at the tree stage met the same setup and hold slack in the same

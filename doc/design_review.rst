@@ -277,7 +277,7 @@ layout of ``array-route-5`` are marked open.
        FF, and repair the rest from flat timing. Open: paths across a tile
        edge are still repaired with 10 ps above the top's 15 ps hold margin,
        not a margin measured from the views' gap, and no repair reads flat
-       timing. On ``clean-4``
+       timing. On ``clean-4`` (commit 0a7e8c3)
        flat timing read +14.8 ps as the least hold slack at FF of the paths
        to every endpoint through the tile ports, so none came short there.
      - Flat timing, hold on every path through the tile ports
@@ -373,7 +373,7 @@ until the plan is built and its check has run.
      - Covered by
    * - B1
      - The balance allowance leaves nothing for spread
-     - The worst gap of ``array-route-5`` is 0.146 of the unshared path
+     - The worst gap of ``array-route-5`` (commit 0cab518) is 0.146 of the unshared path
        (75.8 ps on 520 ps), not 0.13. At 140 ps a side that gives 41 ps and
        leaves 9.5 ps under 30 ps for the spread of both branches, the
        difference between a column's north and south tile, whole-buffer
@@ -390,7 +390,8 @@ until the plan is built and its check has run.
      - The boundary registers move earlier than the plan states
      - The top's boundary registers move from 230 to 260 ps below the
        regional root to about 140 ps, 90 to 130 ps earlier at SS. Setup
-       into the 936 registers that drive tile inputs (+118.0 ps) falls
+       into the 936 registers that drive tile inputs (+118.0 ps on
+       ``clean-5``, commit 9630f7b) falls
        under the 10 ps margin beyond a move of 108 ps. Inside the tile the
        move is 53 to 137 ps at SS, so hold out of the input register can
        lose about 65 ps at FF, not 45. A doubt until the arrivals are

@@ -190,3 +190,29 @@ The floorplan picture of the top's final layout
 from the run's DEF with the commands of ``make pictures``, outside make so
 that no stage could be rebuilt. The tile's picture equals that of
 ``clean-4`` byte for byte.
+
+Slack around the top's boundary registers, by hand
+--------------------------------------------------
+
+For the plan "Plan: early boundary registers", one OpenSTA session a
+corner read the run's final top with the tiles' views, the extracted
+parasitics and the functional constraints, and reported the slack of the
+paths into and out of the top's boundary registers. The registers that
+drive tile inputs were found through buffers from the tiles' input pins
+(scan pins left out), and those that take tile outputs as the endpoints of
+paths through the tiles' ``drain_*`` pins. The script was written for this
+measurement, was not committed, and make did not run it::
+
+    top registers that drive tile inputs: 936; that take tile outputs: 524
+    SS setup into the launching registers (their D): 118.0
+    SS hold into the launching registers (their D): 57.1
+    SS setup from the capturing registers: 67.1
+    SS hold from the capturing registers: 39.3
+    FF setup into the launching registers (their D): 445.3
+    FF hold into the launching registers (their D): 17.9
+    FF setup from the capturing registers: 373.4
+    FF hold from the capturing registers: 14.6
+
+The worst setup path into a launching register ends at
+``tile_bcast_hits[350]$_DFFE_PP_/D``. The worst hold path at SS out of a
+capturing register ends on a scan input, ``tile_prog_word[246]$_DFFE_PP_/SI``.

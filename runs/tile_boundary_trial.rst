@@ -14,8 +14,17 @@ top was not built against it.
 The boundary registers are 228 flops after synthesis, not the 234 of the
 RTL's widths: six bits of ``program_word`` are unused, and the code bits of
 ``beat_hits`` are named ``beat_codes``. The script stops when it finds
-another count, and it did so on its first run (196 found, without
-``beat_codes``).
+another count, and it did so on its first run, whose pattern left out
+``beat_codes``::
+
+    Error: boundary_trial.tcl, 37 expected 234 boundary registers, found 196
+
+The run of the make defaults logs::
+
+    228 boundary registers held off the main tree
+    boundary branch: root at the clk pin, 0 middle buffers, 15 leaf buffers of up to 16 registers
+    [INFO RSZ-0046] Found 5558 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6446 hold buffers.
 
 Arrivals
 --------

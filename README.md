@@ -132,16 +132,18 @@ exact bound.
   branches that share the clock down to the buffer ahead of each column's
   tile gates ("Plan: early boundary registers" in doc/, with the design
   review's findings on it). A trial of the tile's branch alone
-  (`make tile-boundary-trial`, run record "Tile boundary branch trial")
+  (`make tile-boundary-trial` at def0a45 on clean-5's placed tile, run
+  record "Tile boundary branch trial")
   clocked the boundary registers 114 to 135 ps after the tile's port at SS,
   about 91 ps ahead of the others, which is short of the plan's target.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
   design repair buffered 849 nets where array-route-5 had buffered 848 with
-  the same inputs and thread count. In clean-5 the top repeated clean-4 up
-  to global routing, but the detailed router made a different layout at the
-  same thread count (348,366 vias against 348,188), which moved the top's
+  the same inputs and thread count. In clean-5 (9630f7b) the top repeated
+  clean-4 (0a7e8c3) up to global routing, but the detailed router made a
+  different layout at the same thread count (348,366 vias against
+  348,188), which moved the top's
   setup slack from +14.7 to +13.1 ps and its hold slack from +11.4 to
   +11.7 ps. clean-2 to clean-5 built identical tiles.
 - The hold ECO's router stops with DRT-1231 where a kept wire meets a pin
