@@ -195,13 +195,25 @@ LEVELS += tile
 CI_TARGETS += tile-ci tile-early
 
 # trial of a boundary branch from the plan of early boundary registers, outside the flow: the tree
-# stage on the placed tile with the input and output registers on a branch of their own
+# stage on the placed tile with the input and output registers on a branch of their own. An empty
+# TILE_BOUNDARY_ROOT lets the clk pin drive the leaves; TILE_BOUNDARY_CLK_DRIVER drives clk as the
+# array's tile gate does; TILE_BOUNDARY_CENSUS counts the hold misses before repair and stops;
+# TILE_BOUNDARY_BASELINE leaves the registers on the main tree. Each trial writes to its own folder.
 TILE_BOUNDARY_FLOPS := 228
 TILE_BOUNDARY_GROUP_SIZE := 16
 TILE_BOUNDARY_LEAF_BUFFER := BUFx4_ASAP7_75t_L
 TILE_BOUNDARY_MIDS := 1
+TILE_BOUNDARY_ROOT := $(CLOCK_ROOT_BUFFER)
+TILE_BOUNDARY_CLK_DRIVER :=
+TILE_BOUNDARY_CENSUS :=
+TILE_BOUNDARY_BASELINE :=
+TILE_BOUNDARY_TRIAL := boundary_trial
 .PHONY: tile-boundary-trial
 tile-boundary-trial: $(TILE_BUILD)/place/fea_tile.odb
-	$(call openroad,$(TILE_BUILD)/boundary_trial/trial.log,flow/fea_tile/boundary_trial.tcl,$(tile_env) \
+	$(call openroad,$(TILE_BUILD)/$(TILE_BOUNDARY_TRIAL)/trial.log,flow/fea_tile/boundary_trial.tcl,$(tile_env) \
+	  TRIAL_OUT=$(TILE_BUILD)/$(TILE_BOUNDARY_TRIAL) \
 	  TILE_BOUNDARY_FLOPS=$(TILE_BOUNDARY_FLOPS) TILE_BOUNDARY_GROUP_SIZE=$(TILE_BOUNDARY_GROUP_SIZE) \
-	  TILE_BOUNDARY_LEAF_BUFFER=$(TILE_BOUNDARY_LEAF_BUFFER) TILE_BOUNDARY_MIDS=$(TILE_BOUNDARY_MIDS))
+	  TILE_BOUNDARY_LEAF_BUFFER=$(TILE_BOUNDARY_LEAF_BUFFER) TILE_BOUNDARY_MIDS=$(TILE_BOUNDARY_MIDS) \
+	  TILE_BOUNDARY_ROOT='$(TILE_BOUNDARY_ROOT)' \
+	  $(if $(TILE_BOUNDARY_CLK_DRIVER),TRIAL_CLK_DRIVER=$(TILE_BOUNDARY_CLK_DRIVER)) \
+	  $(if $(TILE_BOUNDARY_CENSUS),TRIAL_HOLD_CENSUS=1) $(if $(TILE_BOUNDARY_BASELINE),TRIAL_BASELINE=1))
