@@ -95,11 +95,30 @@ $(eval $(call content_stamp,$(TILE_BUILD)/place/inputs.sha,\
 $(TILE_BUILD)/place/fea_tile.odb: $(TILE_BUILD)/place/inputs.sha
 	$(call openroad,$(TILE_BUILD)/place/place.log,flow/fea_tile/place.tcl,$(tile_env))
 
+# boundary branch (plan of early boundary registers, not the default)
+# With TILE_BOUNDARY_BRANCH = 1 the tree stage clocks the 228 input and output registers from a
+# branch of their own: a root buffer at the clk pin, TILE_BOUNDARY_MIDS middle buffers and a leaf
+# buffer for each TILE_BOUNDARY_GROUP_SIZE registers in order along the spine edge. In the trial
+# "trial_root_sl_mid2" of the run record "Tile boundary branch trial" these values clocked them
+# 104 to 113 ps after the tile gate's input at SS.
+TILE_BOUNDARY_BRANCH := 0
+TILE_BOUNDARY_FLOPS := 228
+TILE_BOUNDARY_GROUP_SIZE := 16
+TILE_BOUNDARY_LEAF_BUFFER := BUFx12f_ASAP7_75t_SL
+TILE_BOUNDARY_MIDS := 2
+TILE_BOUNDARY_ROOT := BUFx16f_ASAP7_75t_SL
+TILE_BOUNDARY_SETTINGS := TILE_BOUNDARY_FLOPS TILE_BOUNDARY_GROUP_SIZE TILE_BOUNDARY_LEAF_BUFFER TILE_BOUNDARY_MIDS \
+  TILE_BOUNDARY_ROOT
+export TILE_BOUNDARY_BRANCH TILE_BOUNDARY_FLOPS TILE_BOUNDARY_GROUP_SIZE TILE_BOUNDARY_LEAF_BUFFER TILE_BOUNDARY_MIDS \
+  TILE_BOUNDARY_ROOT
+
 # clock tree, with setup and hold repair at both corners
 CTS_SETTINGS := $(PLACE_SETTINGS) LIBS_FF CLOCK_ROOT_BUFFER CLOCK_BUFFERS TILE_HOLD_MARGIN_PS \
-  TILE_GATE_SPAN_UM TILE_GATE_MIN_FLOPS TILE_GATE_MAX_FLOPS TILE_GATE_CELL TILE_CLUSTER_SIZE TILE_CLUSTER_DIAMETER_UM
+  TILE_GATE_SPAN_UM TILE_GATE_MIN_FLOPS TILE_GATE_MAX_FLOPS TILE_GATE_CELL TILE_CLUSTER_SIZE TILE_CLUSTER_DIAMETER_UM \
+  TILE_BOUNDARY_BRANCH $(if $(filter 1,$(TILE_BOUNDARY_BRANCH)),$(TILE_BOUNDARY_SETTINGS))
 $(eval $(call content_stamp,$(TILE_BUILD)/cts/inputs.sha,\
-  $(TILE_BUILD)/place/fea_tile.odb flow/fea_tile/cts.tcl flow/common/gate_split.tcl $(TILE_SDC) $(TILE_COMMON),\
+  $(TILE_BUILD)/place/fea_tile.odb flow/fea_tile/cts.tcl flow/common/gate_split.tcl \
+  $(if $(filter 1,$(TILE_BOUNDARY_BRANCH)),flow/fea_tile/boundary_branch.tcl) $(TILE_SDC) $(TILE_COMMON),\
   $(CTS_SETTINGS)))
 $(TILE_BUILD)/cts/fea_tile.odb: $(TILE_BUILD)/cts/inputs.sha
 	$(call openroad,$(TILE_BUILD)/cts/cts.log,flow/fea_tile/cts.tcl,$(tile_env))
@@ -145,10 +164,12 @@ $(TILE_BUILD)/final/fea_tile.png: $(TILE_BUILD)/final/fea_tile.def $(TILE_BUILD)
 # timing views and abstract of the routed tile, one session for each corner
 $(eval $(call content_stamp,$(TILE_BUILD)/views/inputs.sha,\
   $(TILE_BUILD)/final/fea_tile.odb $(TILE_BUILD)/final/fea_tile.spef flow/fea_tile/views.tcl \
-  $(TILE_SDC) $(TILE_COMMON),$(SESSION_SETTINGS) LIBS_TT LIBS_FF))
+  flow/fea_tile/boundary_branch.tcl $(TILE_SDC) $(TILE_COMMON),$(SESSION_SETTINGS) LIBS_TT LIBS_FF TILE_BOUNDARY_FLOPS))
 $(TILE_BUILD)/views/fea_tile_%.lib: $(TILE_BUILD)/views/inputs.sha
 	$(call openroad,$(TILE_BUILD)/views/views_$*.log,flow/fea_tile/views.tcl,$(tile_env) CORNER=$(call upper,$*))
 $(TILE_BUILD)/views/fea_tile.lef: $(TILE_BUILD)/views/fea_tile_ss.lib
+# clock arrival of the boundary registers, for the array's balance
+$(TILE_BUILD)/views/fea_tile_boundary_%.rpt: $(TILE_BUILD)/views/fea_tile_%.lib
 
 TILE_VIEWS := $(TILE_BUILD)/views/fea_tile.lef $(foreach c,ss tt ff,$(TILE_BUILD)/views/fea_tile_$(c).lib)
 
@@ -199,11 +220,6 @@ CI_TARGETS += tile-ci tile-early
 # TILE_BOUNDARY_ROOT lets the clk pin drive the leaves; TILE_BOUNDARY_CLK_DRIVER drives clk as the
 # array's tile gate does; TILE_BOUNDARY_CENSUS counts the hold misses before repair and stops;
 # TILE_BOUNDARY_BASELINE leaves the registers on the main tree. Each trial writes to its own folder.
-TILE_BOUNDARY_FLOPS := 228
-TILE_BOUNDARY_GROUP_SIZE := 16
-TILE_BOUNDARY_LEAF_BUFFER := BUFx4_ASAP7_75t_L
-TILE_BOUNDARY_MIDS := 1
-TILE_BOUNDARY_ROOT := $(CLOCK_ROOT_BUFFER)
 TILE_BOUNDARY_CLK_DRIVER :=
 TILE_BOUNDARY_CENSUS :=
 TILE_BOUNDARY_BASELINE :=

@@ -2,17 +2,12 @@
 # their own from the clk pin, built outside the tree builder's balance (design plan "Plan: early
 # boundary registers"). Sourced by the tree stage when TILE_BOUNDARY_BRANCH is 1, and by the trial.
 
-# the boundary registers, each clocked straight from clk; stops on any other count
-proc boundary_registers {block count} {
-  set clock_net [[$block findBTerm clk] getNet]
+# the boundary registers by name; stops on any other count
+proc boundary_register_insts {block count} {
   set pattern {^(tile_rst_n|beat_valid|beat_end|program_valid|drain_request|beat_hits|beat_codes|program_index|program_word|drain_valid|drain_data)(\\?\[[0-9]+\\?\])?\$_}
   set found {}
   foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName]]} {
-      set pin [$inst findITerm CLK]
-      if {$pin eq "NULL" || [$pin getNet] ne $clock_net} {
-        error "[$inst getName] is not clocked straight from clk"
-      }
       lappend found $inst
     }
   }
@@ -20,6 +15,31 @@ proc boundary_registers {block count} {
     error "expected $count boundary registers, found [llength $found]"
   }
   return $found
+}
+
+# the boundary registers, each clocked straight from clk, before the tree
+proc boundary_registers {block count} {
+  set clock_net [[$block findBTerm clk] getNet]
+  set found [boundary_register_insts $block $count]
+  foreach inst $found {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] ne $clock_net} {
+      error "[$inst getName] is not clocked straight from clk"
+    }
+  }
+  return $found
+}
+
+# mean, least and largest clock arrival in ps of the boundary registers, each midway between its
+# early and late arrival, in a session with one corner
+proc boundary_latency {block count} {
+  set times {}
+  foreach inst [boundary_register_insts $block $count] {
+    set pin [get_pins [$inst getName]/CLK]
+    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  set times [lsort -real $times]
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times 0] [lindex $times end]]
 }
 
 proc boundary_centroid {points} {

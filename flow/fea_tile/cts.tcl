@@ -20,12 +20,31 @@ size_clock_gates [list $::env(TILE_GATE_MAX_FLOPS) $::env(TILE_GATE_CELL)]
 global_connect
 detailed_placement
 
+# boundary registers off the builder's tree
+# With TILE_BOUNDARY_BRANCH set to 1, the input and output registers wait for a branch of their own
+# (flow/fea_tile/boundary_branch.tcl), so that they lie early behind the clk pin.
+set boundary_branch [expr {$::env(TILE_BOUNDARY_BRANCH) == 1}]
+if {$boundary_branch} {
+  source flow/fea_tile/boundary_branch.tcl
+  set block [ord::get_db_block]
+  set boundary [boundary_registers $block $::env(TILE_BOUNDARY_FLOPS)]
+  foreach inst $boundary {
+    [$inst findITerm CLK] disconnect
+  }
+  puts "[llength $boundary] boundary registers held off the main tree"
+}
+
 # clock tree
 # Only clk gets a tree, with the gates among its sinks. With two corners loaded the builder finds no
 # master for its dummy loads (CTS-0118), so it runs without them.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -clk_nets clk \
   -sink_clustering_enable -sink_clustering_size $::env(TILE_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(TILE_CLUSTER_DIAMETER_UM) -repair_clock_nets -dont_use_dummy_load
+if {$boundary_branch} {
+  build_boundary_branch $block $boundary $::env(TILE_BOUNDARY_ROOT) $::env(TILE_BOUNDARY_LEAF_BUFFER) \
+    $::env(TILE_BOUNDARY_GROUP_SIZE) $::env(TILE_BOUNDARY_MIDS)
+  detailed_placement
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -33,6 +52,9 @@ estimate_parasitics -placement
 tee -file $out/clock.rpt {report_clock_latency -digits 1}
 tee -file $out/clock.rpt -append {report_clock_skew -setup -digits 1}
 tee -file $out/clock.rpt -append {report_clock_skew -hold -digits 1}
+if {$boundary_branch} {
+  report_boundary_arrivals $boundary $out/boundary.rpt "placement estimate, before repair"
+}
 
 # port budgets against the built tree
 set ::clock_tree_built 1

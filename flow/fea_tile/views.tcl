@@ -20,6 +20,15 @@ set summary [open $out/views_$name.rpt w]
 puts $summary $arrival
 close $summary
 
+# clock arrival of the input and output registers, which the array balances its boundary registers
+# against when the tile clocks them from a branch of their own
+source flow/fea_tile/boundary_branch.tcl
+lassign [boundary_latency [ord::get_db_block] $::env(TILE_BOUNDARY_FLOPS)] mean least largest
+set file [open $out/fea_tile_boundary_$name.rpt w]
+puts $file [format "boundary_latency_ps %.1f min %.1f max %.1f" $mean $least $largest]
+close $file
+puts [format "boundary register clock arrival at %s: mean %.1f ps, %.1f to %.1f" $corner $mean $least $largest]
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name fea_tile_$name -cell_name fea_tile $out/fea_tile_$name.lib
 
