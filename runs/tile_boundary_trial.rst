@@ -101,13 +101,89 @@ of the repair rather than what each needed. The trial was not routed or
 extracted, and the paths into the output register, which lose setup, were
 not reported by group.
 
-What it means for the plan
+What it meant for the plan
 --------------------------
 
 The plan aimed at 90 to 100 ps for the tile's branch, and finding B1 asked
 for about 60 ps. A branch of one root and one leaf level reaches 114 to
 135 ps late at SS from the port, which includes the port's driving cell.
 With the 20.8 ps of spread, the tile's side alone takes about 10 ps of the
-30 ps budget before the gap is counted. The plan stays open, and B1 with
-it. The next step is to measure the branch below the tile gate in the top,
-where the driving cell is the gate itself, and to route the trial.
+30 ps budget before the gate is counted. The next step was to measure the
+branch below the tile gate, where the driving cell is the gate itself.
+
+Second trial: the gate as driver, faster branches and their hold cost
+---------------------------------------------------------------------
+
+The runs below are ``make tile-boundary-trial THREADS=8`` of commit fb76f5f
+in the folder of ``clean-5``, on the same placed tile, each with
+``TILE_BOUNDARY_TRIAL`` naming its folder. ``TILE_BOUNDARY_CLK_DRIVER``
+drives ``clk`` with the clock gate cell that stands ahead of the tile in
+the array, in every reading of the constraints, so that the arrivals count
+from the gate's input. ``TILE_BOUNDARY_CENSUS=1`` stops before repair and
+counts the hold misses by endpoint pin (``hold_census_func.rpt``);
+``TILE_BOUNDARY_BASELINE=1`` keeps the boundary registers on the main tree.
+Leaves take 16 registers unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder: clk driver, branch
+     - Boundary, late (SS)
+     - Boundary, early (FF)
+     - Others, late (SS)
+     - Hold buffers, hold after repair
+   * - ``trial_base``: ICGx8DC SLVT, present tree
+     - 185.5, 198.5, 205.3
+     - 98.1, 103.8, 107.4
+     - 169.2, 197.2, 213.8
+     - 6,295, +21.6 ps
+   * - ``trial_gate``: ICGx8DC SLVT, no root, BUFx12f SLVT leaves on the pin
+     - 60.5, 73.4, 82.3
+     - 26.3, 37.6, 45.6
+     - 213.4, 239.3, 258.0
+     - 7,086 and stopped (RSZ-0060), -40.0 ps left
+   * - ``trial_root_sl``: ICGx4 RVT, BUFx16f SLVT root, BUFx12f SLVT leaves
+     - 86.3, 99.4, 108.6
+     - 41.0, 52.2, 60.0
+     - 196.2, 222.2, 240.8
+     - 6,712, +21.7 ps
+   * - ``trial_root_sl_g8``: as above, leaves of 8
+     - 94.9, 115.3, 131.3
+     - 45.5, 63.7, 77.0
+     - 196.2, 222.2, 240.8
+     - 6,541, +21.7 ps
+   * - ``trial_root_sl_mid2``: as ``trial_root_sl``, two middle buffers
+     - 104.4, 109.2, 113.0
+     - 53.8, 56.5, 59.4
+     - 196.2, 222.2, 240.8
+     - 6,649, +21.7 ps
+   * - ``trial_root_sl_mid4``: four middle buffers
+     - 100.9, 108.2, 112.4
+     - 52.1, 56.0, 59.3
+     - 196.2, 222.2, 240.8
+     - 6,637, +21.7 ps
+
+Setup after repair was +44.9 to +50.6 ps in every run that finished. The
+census before repair, against zero rather than the repair's margin of
+22 ps, reads::
+
+    trial_base_census (ICGx8DC SLVT, present tree)
+      D         162    -25.6
+      SI        407    -21.9
+    trial_gate_census (ICGx8DC SLVT, leaves on the pin)
+      SI        566   -159.0
+      D         853   -130.0
+    trial_root_sl_census (ICGx4 RVT, SLVT root and leaves)
+      SI        540   -119.6
+      D         612    -90.5
+
+The input register feeds every machine, so a branch that clocks it 166 ps
+ahead of the machines at SS (``trial_gate``) leaves 853 data inputs and 566
+scan inputs short of hold by up to 130 and 159 ps, and the repair stopped
+at its buffer limit with 40 ps still missing. With a root buffer in SLVT
+the branch lies about 120 ps ahead: the misses are fewer and smaller, and
+the repair met them with 417 buffers more than the baseline and 0.6% more
+area. Two middle buffers narrow the spread of the boundary registers to
+8.6 ps at SS and 5.6 ps at FF, for 10 ps of latency. That branch
+(``trial_root_sl_mid2``) became the values of ``TILE_BOUNDARY_BRANCH`` in
+the tree stage (commit ea5aa73).

@@ -265,6 +265,108 @@ foreach iterm [concat $waiting_srams $waiting_gates] {
 }
 puts "[llength $waiting_srams] SRAM clock pins and [llength $waiting_gates] tile gates held off the tree"
 
+# boundary branches (plan of early boundary registers, with ARRAY_BOUNDARY_BRANCH = 1)
+# The tile clocks its boundary registers from a branch of its own, early behind its clk pin. Each
+# boundary register of the top whose tiles all stand in one clock region, and that hangs on the clk
+# port net itself, leaves the region's tree and waits for a branch of its own from the region's
+# root, which drives the column's two tile gates too. The two sides then share the clock path down
+# to the regional root, and below it each side is a short branch.
+set boundary_branch [expr {$::env(ARRAY_BOUNDARY_BRANCH) == 1}]
+set branch_pins [dict create]
+set branch_registers [dict create]
+if {$boundary_branch} {
+  set die_box [$block getDieArea]
+  proc region_of_x {x} {
+    global die_box
+    return [expr {min(3, int(double($x - [$die_box xMin]) * 4 / [$die_box dx]))}]
+  }
+  set tile_region [dict create]
+  dict for {name parts} $gates {
+    lassign [[[lindex $parts 0] findITerm CLK] getAvgXY] found x y
+    dict set tile_region $name [region_of_x $x]
+  }
+  # The drain registers take the tile outputs through the column's multiplexers, so the registers
+  # that a tile output reaches through any logic, up to ARRAY_BRANCH_DEPTH cells, count too.
+  proc registers_reached {iterm depth} {
+    set found {}
+    set nets [list [list [$iterm getNet] 0]]
+    set seen [dict create]
+    while {[llength $nets]} {
+      set nets [lassign $nets entry]
+      lassign $entry net level
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          lappend found $inst
+        } elseif {$level < $depth} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend nets [list [$output getNet] [expr {$level + 1}]]
+            }
+          }
+        }
+      }
+    }
+    return [lsort -unique $found]
+  }
+  foreach tile $tiles {
+    set name [$tile getName]
+    set registers [dict get $boundary $name]
+    foreach iterm [$tile getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+        lappend registers {*}[registers_reached $iterm $::env(ARRAY_BRANCH_DEPTH)]
+      }
+    }
+    dict set boundary $name [lsort -unique $registers]
+    puts [format "%s: %d boundary registers with those that take its outputs through logic" $name \
+      [llength [dict get $boundary $name]]]
+  }
+  set register_regions [dict create]
+  dict for {name registers} $boundary {
+    foreach register $registers {
+      dict lappend register_regions [$register getName] [dict get $tile_region $name]
+    }
+  }
+  set spanning 0
+  set gated 0
+  dict for {register regions} $register_regions {
+    set regions [lsort -unique $regions]
+    if {[llength $regions] != 1} {
+      incr spanning
+      continue
+    }
+    set inst [$block findInst $register]
+    set pin [clock_pin_of $inst]
+    if {[$pin getNet] ne $clock_net} {
+      incr gated
+      continue
+    }
+    $pin disconnect
+    dict lappend branch_pins [lindex $regions 0] $pin
+    dict set branch_registers $register [lindex $regions 0]
+  }
+  for {set region 0} {$region < 4} {incr region} {
+    if {![dict exists $branch_pins $region]} {
+      error "no boundary register for the branch of clock region $region"
+    }
+    puts [format "clock region %d: %d boundary registers wait for a branch" $region \
+      [llength [dict get $branch_pins $region]]]
+  }
+  puts "boundary registers left on the region trees: $spanning serve tiles of two regions, $gated sit behind a gate"
+}
+
 # clock buffers added by hand
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
 proc clock_buffer {name x y input} {
@@ -626,6 +728,101 @@ detailed_placement
 set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
 puts [format "%d branch and leaf delay buffers, leaf means now %.1f ps apart at SS" $branch_stages $spread]
 
+# boundary branches, built by hand
+# Each region's branch has a root buffer at the centroid of its registers, fed from the regional
+# root, ARRAY_BRANCH_MIDS middle buffers and a leaf buffer for each ARRAY_BRANCH_GROUP registers,
+# found by halving the registers along the wider side until each part is small enough.
+proc bisect {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+proc centroid_of {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+proc branch_buffer {name cell x y input} {
+  global block
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no cell $cell"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+if {$boundary_branch} {
+  set branch_leaves 0
+  for {set region 0} {$region < $region_count} {incr region} {
+    set points {}
+    foreach pin [dict get $branch_pins $region] {
+      lassign [$pin getAvgXY] found x y
+      lappend points [list $x $y $pin]
+    }
+    lassign [centroid_of $points] x y
+    set root_net [branch_buffer clk_branch_root_$region $::env(ARRAY_BRANCH_ROOT) $x $y \
+      [$block findNet [lindex $region_nets $region]]]
+    set leaves 0
+    set parts [bisect $points [expr {int(ceil(double([llength $points]) / $::env(ARRAY_BRANCH_MIDS)))}]]
+    set mid 0
+    foreach part $parts {
+      lassign [centroid_of $part] x y
+      set mid_net [branch_buffer clk_branch_mid_${region}_[incr mid] $::env(ARRAY_BRANCH_ROOT) $x $y $root_net]
+      foreach group [bisect $part $::env(ARRAY_BRANCH_GROUP)] {
+        lassign [centroid_of $group] x y
+        set net [branch_buffer clk_branch_leaf_${region}_[incr leaves] $::env(ARRAY_BRANCH_LEAF) $x $y $mid_net]
+        foreach point $group {
+          [lindex $point 2] connect $net
+        }
+      }
+    }
+    incr branch_leaves $leaves
+    puts [format "clock region %d: branch of %d registers, %d middle and %d leaf buffers" $region \
+      [llength $points] $mid $leaves]
+  }
+  detailed_placement
+  # The balance counts the tile's boundary registers, whose clock arrival the tile writes beside
+  # its views, and the top's registers on the branches.
+  proc boundary_file_latency {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {boundary_latency_ps ([0-9.]+)} $text -> value]} {
+      error "$file: no boundary_latency_ps line"
+    }
+    return $value
+  }
+  set tile_latency [dict create ss [boundary_file_latency $::env(ARRAY_TILE_BOUNDARY_SS)] \
+    ff [boundary_file_latency $::env(ARRAY_TILE_BOUNDARY_FF)]]
+  puts [format "tile boundary registers %.1f ps at SS and %.1f ps at FF behind the clk pin" \
+    [dict get $tile_latency ss] [dict get $tile_latency ff]]
+  dict for {name registers} $boundary {
+    set kept {}
+    foreach register $registers {
+      if {[dict exists $branch_registers [$register getName]]} {
+        lappend kept $register
+      }
+    }
+    dict set boundary $name $kept
+  }
+}
+
 # boundary balance
 # The boundary registers of each tile should be clocked with the tile's flops. While the boundary
 # registers of any region come early by more than half a buffer, every region's register tree gets
@@ -697,7 +894,7 @@ proc trial_stage {pins name x y measure} {
   return 1
 }
 set tree_delays 0
-while {[tcl::mathfunc::min {*}[region_skews]] < -0.5 * $step_estimate && $tree_delays < 12} {
+while {!$boundary_branch && [tcl::mathfunc::min {*}[region_skews]] < -0.5 * $step_estimate && $tree_delays < 12} {
   incr tree_delays
   for {set region 0} {$region < $region_count} {incr region} {
     lassign [[[$block findInst clk_tree_region_$region] findITerm Y] getAvgXY] found x y
@@ -722,10 +919,46 @@ for {set region 0} {$region < $region_count} {incr region} {
   }
   lappend gate_delays $count
 }
+# With branches, a region whose branch comes early gets stages ahead of its branch root.
+# The tile's side holds its gate and reaches further at SS against FF than the branch does, so a
+# stage is chosen from cells of two threshold voltages, the one that brings the worse corner's mean
+# nearest zero.
+proc worst_corner_skew {skews} {
+  set worst 0.0
+  foreach corner {ss ff} {
+    set values {}
+    dict for {name corners} $skews {
+      lappend values [dict get $corners $corner]
+    }
+    set worst [expr {max($worst, abs([tcl::mathop::+ {*}$values] / [llength $values]))}]
+  }
+  return $worst
+}
+set root_delays {}
+set gate_trim_cells $trim_cells
+if {$boundary_branch} {
+  set trim_cells $::env(ARRAY_BRANCH_TRIM_BUFFERS)
+}
+for {set region 0} {$region < $region_count} {incr region} {
+  set count 0
+  if {$boundary_branch} {
+    set names [dict get $region_tiles $region]
+    lassign [[[$block findInst clk_branch_root_$region] findITerm A] getAvgXY] found x y
+    while {[mean_skew [boundary_skews $names]] < 0 && $count < 12} {
+      if {![trial_stage [list clk_branch_root_$region/A] clk_branch_delay_${region}_[expr {$count + 1}] $x $y \
+        [list apply {{names} {worst_corner_skew [boundary_skews $names]}} $names]]} {
+        break
+      }
+      incr count
+    }
+  }
+  lappend root_delays $count
+}
+set trim_cells $gate_trim_cells
 detailed_placement
 set skews [boundary_skews]
-puts "boundary skew after $tree_delays delay stages at each register tree and [join $gate_delays +] at the\
-  gates, regions 0 to 3:"
+puts "boundary skew after $tree_delays delay stages at each register tree, [join $gate_delays +] at the\
+  gates and [join $root_delays +] at the branch roots, regions 0 to 3:"
 report_skews $skews
 
 proc pin_arrival_ss {iterm} {
@@ -789,7 +1022,7 @@ proc port_leaves {registers} {
       continue
     }
     set driver [driver_of [$pin getNet]]
-    if {$driver ne "NULL"} {
+    if {$driver ne "NULL" && ![string match clk_branch_* [[$driver getInst] getName]]} {
       dict lappend leaves [[$driver getInst] getName] [$inst getName]/[[$pin getMTerm] getName]
     }
   }
@@ -855,6 +1088,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [clock_pin_of $inst]
+  if {[dict exists $branch_registers [$inst getName]]} {
+    continue
+  }
   if {[$pin getNet] ne "NULL" && [on_clock_port [$pin getNet] clk]} {
     lassign [$pin getAvgXY] found x y
     lappend leaves [list $x $y $pin]
@@ -943,7 +1179,7 @@ dict for {name corners} [boundary_skews] {
   puts $report [format "  %-10s ss %+6.1f ps  ff %+6.1f ps" $name [dict get $corners ss] [dict get $corners ff]]
 }
 puts $report "register trees delayed by $tree_delays and gates by [join $gate_delays +] x $delay_cell,\
-  regions 0 to 3"
+  branch roots by [join $root_delays +] stages, regions 0 to 3"
 close $report
 tee -file $out/timing.rpt {report_worst_slack -max -digits 1}
 tee -file $out/timing.rpt -append {report_tns -digits 1}
