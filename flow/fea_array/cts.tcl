@@ -320,6 +320,14 @@ if {$boundary_branch} {
     }
     return [lsort -unique $found]
   }
+  # Registers that drive tile inputs launch into the tile, and those that take its outputs
+  # capture from it; each role gets middle buffers of its own and is balanced on its own.
+  set register_role [dict create]
+  dict for {name registers} $boundary {
+    foreach register $registers {
+      dict set register_role [$register getName] in
+    }
+  }
   foreach tile $tiles {
     set name [$tile getName]
     set registers [dict get $boundary $name]
@@ -327,6 +335,11 @@ if {$boundary_branch} {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
         lappend registers {*}[registers_reached $iterm $::env(ARRAY_BRANCH_DEPTH)]
+      }
+    }
+    foreach register $registers {
+      if {![dict exists $register_role [$register getName]]} {
+        dict set register_role [$register getName] out
       }
     }
     dict set boundary $name [lsort -unique $registers]
@@ -354,7 +367,7 @@ if {$boundary_branch} {
       continue
     }
     $pin disconnect
-    dict lappend branch_pins [lindex $regions 0] $pin
+    dict lappend branch_pins [lindex $regions 0] [list $pin [dict get $register_role $register]]
     dict set branch_registers $register [lindex $regions 0]
   }
   for {set region 0} {$region < 4} {incr region} {
@@ -769,34 +782,107 @@ proc branch_buffer {name cell x y input} {
 }
 if {$boundary_branch} {
   set branch_leaves 0
+  set role_mid_pins [dict create]
+  set region_leaves [dict create]
   for {set region 0} {$region < $region_count} {incr region} {
     set points {}
-    foreach pin [dict get $branch_pins $region] {
+    set role_points [dict create in {} out {}]
+    foreach entry [dict get $branch_pins $region] {
+      lassign $entry pin role
       lassign [$pin getAvgXY] found x y
       lappend points [list $x $y $pin]
+      dict lappend role_points $role [list $x $y $pin]
     }
     lassign [centroid_of $points] x y
-    set root_net [branch_buffer clk_branch_root_$region $::env(ARRAY_BRANCH_ROOT) $x $y \
+    set root_net [branch_buffer clk_edge_root_$region $::env(ARRAY_BRANCH_ROOT) $x $y \
       [$block findNet [lindex $region_nets $region]]]
     set leaves 0
-    set parts [bisect $points [expr {int(ceil(double([llength $points]) / $::env(ARRAY_BRANCH_MIDS)))}]]
     set mid 0
-    foreach part $parts {
-      lassign [centroid_of $part] x y
-      set mid_net [branch_buffer clk_branch_mid_${region}_[incr mid] $::env(ARRAY_BRANCH_ROOT) $x $y $root_net]
-      foreach group [bisect $part $::env(ARRAY_BRANCH_GROUP)] {
-        lassign [centroid_of $group] x y
-        set net [branch_buffer clk_branch_leaf_${region}_[incr leaves] $::env(ARRAY_BRANCH_LEAF) $x $y $mid_net]
-        foreach point $group {
-          [lindex $point 2] connect $net
+    dict for {role members} $role_points {
+      if {![llength $members]} {
+        error "clock region $region: no boundary register of role $role"
+      }
+      set count [expr {max(1, $::env(ARRAY_BRANCH_MIDS) / 2)}]
+      foreach part [bisect $members [expr {int(ceil(double([llength $members]) / $count))}]] {
+        lassign [centroid_of $part] x y
+        set name clk_edge_mid_${region}_[incr mid]
+        set mid_net [branch_buffer $name $::env(ARRAY_BRANCH_ROOT) $x $y $root_net]
+        dict lappend role_mid_pins "$region $role" $name/A
+        foreach group [bisect $part $::env(ARRAY_BRANCH_GROUP)] {
+          lassign [centroid_of $group] x y
+          set name clk_edge_leaf_${region}_[incr leaves]
+          set net [branch_buffer $name $::env(ARRAY_BRANCH_LEAF) $x $y $mid_net]
+          set sinks {}
+          foreach point $group {
+            [lindex $point 2] connect $net
+            lappend sinks [[[lindex $point 2] getInst] getName]/[[[lindex $point 2] getMTerm] getName]
+          }
+          dict set region_leaves $name $sinks
         }
       }
     }
     incr branch_leaves $leaves
-    puts [format "clock region %d: branch of %d registers, %d middle and %d leaf buffers" $region \
-      [llength $points] $mid $leaves]
+    puts [format "clock region %d: branch of %d registers (%d launch into tiles, %d capture from them), %d middle\
+      and %d leaf buffers" $region [llength $points] [llength [dict get $role_points in]] \
+      [llength [dict get $role_points out]] $mid $leaves]
   }
   detailed_placement
+  # Leaves far from their middle buffer or with long nets come late: every leaf that comes early is
+  # delayed by ARRAY_BRANCH_DELAY_CELL stages towards the latest tenth of its region's leaves, in
+  # rounds, each stage counted at ARRAY_BRANCH_DELAY_STEP_PS, until none is early by more than half
+  # a stage.
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set edge_delays 0
+  set edge_step $::env(ARRAY_BRANCH_DELAY_STEP_PS)
+  set edge_targets [dict create]
+  for {set region 0} {$region < $region_count} {incr region} {
+    set means {}
+    dict for {leaf sinks} $region_leaves {
+      if {[string match clk_edge_leaf_${region}_* $leaf]} {
+        lappend means [dict get [arrival $sinks] ss]
+      }
+    }
+    set sorted [lsort -real $means]
+    dict set edge_targets $region [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+  }
+  for {set round 1} {$round <= 6} {incr round} {
+    set moved 0
+    dict for {leaf sinks} $region_leaves {
+      regexp {^clk_edge_leaf_(\d+)_} $leaf -> region
+      set early [expr {[dict get $edge_targets $region] - [dict get [arrival $sinks] ss]}]
+      if {$early <= 0.5 * $edge_step} {
+        continue
+      }
+      set stages [expr {max(1, int(round($early / $edge_step)))}]
+      lassign [[[$block findInst $leaf] findITerm A] getAvgXY] found x y
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        incr edge_delays
+        insert_buffer -load_pins [list $leaf/A] -buffer_cell $::env(ARRAY_BRANCH_DELAY_CELL) \
+          -location [list [um $x] [um $y]] -buffer_name clk_edge_delay_$edge_delays -net_name clk_edge_delay_$edge_delays
+      }
+      incr moved
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    puts "branch leaves, round $round: $moved leaves delayed"
+    if {!$moved} {
+      break
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  for {set region 0} {$region < $region_count} {incr region} {
+    set means {}
+    dict for {leaf sinks} $region_leaves {
+      if {[string match clk_edge_leaf_${region}_* $leaf]} {
+        lappend means [dict get [arrival $sinks] ss]
+      }
+    }
+    puts [format "clock region %d: branch leaves %.1f to %.1f ps at SS after %d delay stages in all" $region \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $edge_delays]
+  }
   # The balance counts the tile's boundary registers, whose clock arrival the tile writes beside
   # its views, and the top's registers on the branches.
   proc boundary_file_latency {file} {
@@ -938,18 +1024,54 @@ set root_delays {}
 set gate_trim_cells $trim_cells
 if {$boundary_branch} {
   set trim_cells $::env(ARRAY_BRANCH_TRIM_BUFFERS)
+  set all_boundary $boundary
+  proc role_boundary {role} {
+    global all_boundary register_role
+    set found [dict create]
+    dict for {name registers} $all_boundary {
+      set kept {}
+      foreach register $registers {
+        if {[dict get $register_role [$register getName]] eq $role} {
+          lappend kept $register
+        }
+      }
+      dict set found $name $kept
+    }
+    return $found
+  }
+  proc role_worst {names role} {
+    global boundary all_boundary
+    set boundary [role_boundary $role]
+    set worst [worst_corner_skew [boundary_skews $names]]
+    set boundary $all_boundary
+    return $worst
+  }
+  proc role_mean {names role} {
+    global boundary all_boundary
+    set boundary [role_boundary $role]
+    set mean [mean_skew [boundary_skews $names]]
+    set boundary $all_boundary
+    return $mean
+  }
 }
 for {set region 0} {$region < $region_count} {incr region} {
   set count 0
   if {$boundary_branch} {
     set names [dict get $region_tiles $region]
-    lassign [[[$block findInst clk_branch_root_$region] findITerm A] getAvgXY] found x y
-    while {[mean_skew [boundary_skews $names]] < 0 && $count < 12} {
-      if {![trial_stage [list clk_branch_root_$region/A] clk_branch_delay_${region}_[expr {$count + 1}] $x $y \
-        [list apply {{names} {worst_corner_skew [boundary_skews $names]}} $names]]} {
-        break
+    foreach role {in out} {
+      set pins [dict get $role_mid_pins "$region $role"]
+      lassign [[[$block findInst [lindex [split [lindex $pins 0] /] 0]] findITerm A] getAvgXY] found x y
+      set stages 0
+      while {[role_mean $names $role] < 0 && $stages < 12} {
+        if {![trial_stage $pins clk_edge_trim_${region}_${role}_[expr {$stages + 1}] $x $y \
+          [list apply {{names role} {role_worst $names $role}} $names $role]]} {
+          break
+        }
+        incr stages
       }
-      incr count
+      puts [format "clock region %d: %d trim stages ahead of the %s registers, mean skew %+.1f ps" $region $stages \
+        [expr {$role eq "in" ? "launching" : "capturing"}] [role_mean $names $role]]
+      incr count $stages
     }
   }
   lappend root_delays $count
@@ -1022,7 +1144,7 @@ proc port_leaves {registers} {
       continue
     }
     set driver [driver_of [$pin getNet]]
-    if {$driver ne "NULL" && ![string match clk_branch_* [[$driver getInst] getName]]} {
+    if {$driver ne "NULL" && ![string match clk_edge_* [[$driver getInst] getName]]} {
       dict lappend leaves [[$driver getInst] getName] [$inst getName]/[[$pin getMTerm] getName]
     }
   }
