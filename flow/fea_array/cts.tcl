@@ -745,16 +745,19 @@ puts [format "%d branch and leaf delay buffers, leaf means now %.1f ps apart at 
 # Each region's branch has a root buffer at the centroid of its registers, fed from the regional
 # root, ARRAY_BRANCH_MIDS middle buffers and a leaf buffer for each ARRAY_BRANCH_GROUP registers,
 # found by halving the registers along the wider side until each part is small enough.
-proc bisect {points size} {
-  if {[llength $points] <= $size} {
-    return [list $points]
-  }
+proc bisect {points size {span 0}} {
   set xs [lsort -integer [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set wide [expr {$span > 0 && [llength $points] > 1 && \
+    max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) > $span}]
+  if {[llength $points] <= $size && !$wide} {
+    return [list $points]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set sorted [lsort -integer -index $index $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [bisect [lrange $sorted $half end] $size $span]]
 }
 proc centroid_of {points} {
   set sum_x 0
@@ -808,7 +811,7 @@ if {$boundary_branch} {
         set name clk_edge_mid_${region}_[incr mid]
         set mid_net [branch_buffer $name $::env(ARRAY_BRANCH_ROOT) $x $y $root_net]
         dict lappend role_mid_pins "$region $role" $name/A
-        foreach group [bisect $part $::env(ARRAY_BRANCH_GROUP)] {
+        foreach group [bisect $part $::env(ARRAY_BRANCH_GROUP) [expr {round($::env(ARRAY_BRANCH_SPAN_UM) * $dbu)}]] {
           lassign [centroid_of $group] x y
           set name clk_edge_leaf_${region}_[incr leaves]
           set net [branch_buffer $name $::env(ARRAY_BRANCH_LEAF) $x $y $mid_net]
@@ -1077,6 +1080,63 @@ for {set region 0} {$region < $region_count} {incr region} {
   lappend root_delays $count
 }
 set trim_cells $gate_trim_cells
+# common stages
+# The branch registers lie well ahead of the registers on the region trees, and would pull the mean
+# clock arrival, from which the port budgets count, away from the port registers. Each region's
+# gates and branch root therefore get stages of their own, ahead of both, until the branch
+# registers' mean comes within half a stage of the mean of the others. Both sides of every boundary
+# path share these stages, so the boundary balance holds.
+set common_delays {}
+if {$boundary_branch} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set tree_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] ||
+        [dict exists $branch_registers [$inst getName]]} {
+      continue
+    }
+    set pin [clock_pin_of $inst]
+    if {[$pin getNet] ne "NULL" && [under_clk $pin]} {
+      lappend tree_pins [$inst getName]/[[$pin getMTerm] getName]
+    }
+  }
+  set tree_mean [dict get [arrival $tree_pins] ss]
+  for {set region 0} {$region < $region_count} {incr region} {
+    set pins {}
+    foreach entry [dict get $branch_pins $region] {
+      set pin [lindex $entry 0]
+      lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }
+    set branch_mean [dict get [arrival $pins] ss]
+    set stages [expr {max(0, int(round(($tree_mean - $branch_mean) / $step_estimate)))}]
+    # the loads of the regional root that lead to the gates and to the branch root
+    set region_net [$block findNet [lindex $region_nets $region]]
+    set loads {}
+    foreach name [concat [dict get $region_gate_pins $region] [list clk_edge_root_$region/A]] {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      while {[$iterm getNet] ne $region_net} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL"} {
+          error "$name does not hang on [$region_net getName]"
+        }
+        set iterm [lindex [signal_inputs [$driver getInst]] 0]
+      }
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set loads [lsort -unique $loads]
+    lassign [[[$block findInst clk_tree_region_$region] findITerm Y] getAvgXY] found x y
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      insert_buffer -load_pins $loads -buffer_cell $::env(CLOCK_ROOT_BUFFER) -location [list [um $x] [um $y]] \
+        -buffer_name clk_edge_common_${region}_$stage -net_name clk_edge_common_${region}_$stage
+    }
+    lappend common_delays $stages
+    puts [format "clock region %d: branch registers %.1f ps against %.1f ps for the tree registers at SS, %d common\
+      stages" $region $branch_mean $tree_mean $stages]
+  }
+  estimate_parasitics -placement
+}
 detailed_placement
 set skews [boundary_skews]
 puts "boundary skew after $tree_delays delay stages at each register tree, [join $gate_delays +] at the\
