@@ -1,11 +1,16 @@
 Plan: early boundary registers
 ==============================
 
-Status: planned, not built. The flow builds the clock structure of the
-specification's sections "Clock gating" and "Tile clock latency". This plan
-is the fourth attempt at the specification's boundary skew of 30 ps at
-every tile boundary. It changes the clock structure of both levels and no
-RTL.
+Status: built as options of the flow, off by default:
+``TILE_BOUNDARY_BRANCH = 1`` in the tile's tree stage and
+``ARRAY_BOUNDARY_BRANCH = 1`` in the top's, with the tile gates in SLVT
+(``ARRAY_TILE_GATE_CELL = ICGx4_ASAP7_75t_SL``). Without them the flow builds
+the clock structure of the specification's sections "Clock gating" and
+"Tile clock latency", as in ``clean-5``. The section "As built" below says
+where the build departs from the plan; the run record "Boundary branches at
+both levels" gives its results. This plan is the fourth attempt at the
+specification's boundary skew of 30 ps at every tile boundary. It changes
+the clock structure of both levels and no RTL.
 
 Why the structure must change
 -----------------------------
@@ -108,6 +113,38 @@ Checks
   change.
 - No RTL changes, so the bench, mutants, coverage and equivalence stand;
   the sign-off reruns them.
+
+As built
+--------
+
+- Tile. The branch has a root BUFx16f at the ``clk`` pin, two middle
+  BUFx16f and a BUFx12f leaf for each 16 registers in order along the spine
+  edge, all SLVT (``flow/fea_tile/boundary_branch.tcl``). A branch driven by
+  the tile gate alone, with its leaves on the pin, reached 73 ps at SS but
+  left 853 data inputs short of hold by up to 130 ps, more than the repair
+  could mend (run record "Tile boundary branch trial"). On the routed tile
+  the boundary registers lie 66.0 to 73.1 ps behind the pin at SS and 44.6
+  to 50.6 ps at FF. The tile's views stage writes their mean beside each
+  view (``fea_tile_boundary_CORNER.rpt``), and the top balances against it.
+- The tile's boundary registers are its port registers, and the sign-off
+  holds port registers near the mean arrival of all registers. With the
+  branch they must be listed under ``[[timing.offset]]`` in the tile's
+  sign-off configuration; the development runs listed them in a copy of
+  it, and the committed configuration lists them once the branch is the
+  default. The port budgets do not change.
+- Top. Each region's boundary registers hang on a branch from the regional
+  root, which also drives the column's two gates: a root BUFx16f, middle
+  buffers of their own for the launching and for the capturing registers,
+  and BUFx12f leaves of at most eight registers within 30 um. Registers
+  that take tile outputs through up to six cells count. Early leaves are
+  delayed in rounds; each role is balanced on its own against the tile's
+  boundary registers, by stages chosen from SLVT and RVT buffers for the
+  worse corner, since the tile's side and the branch do not scale alike
+  from SS to FF.
+- Common stages ahead of each region's gates and branch root bring the
+  branch registers back to the mean of the other registers, so that the
+  mean arrival, from which the top's port budgets count, stays with the
+  port registers. Both sides of every boundary path share them.
 
 Open points
 -----------

@@ -359,6 +359,36 @@ table.
      - not run
      - not run
      - 5,288 (design area)
+   * - trial_root_sl_mid2 (tile-boundary-trial)
+     - fb76f5f
+     - ``fea_tile``
+     - clock tree and repair (trial)
+     - +50.6
+     - 0
+     - +21.7 (both corners)
+     - not run
+     - not run
+     - 5,306 (design area)
+   * - branch-tile-1
+     - ea5aa73
+     - ``fea_tile``
+     - GDS, sign-off (boundary registers listed as offset)
+     - +44.7
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0
+     - 5,276.3 (the sign-off's cell area)
+   * - branch-array-1
+     - a9db8a8
+     - ``fea_array``
+     - final, sign-off (clocks fail)
+     - +15.1
+     - 0
+     - +10.6 (FF)
+     - not kept
+     - 0 after the ECO
+     - 4,640.5 (the sign-off's cell area)
 
 Records
 -------
@@ -400,3 +430,4 @@ Records
    clean_signoff_4
    clean_signoff_5
    tile_boundary_trial
+   boundary_branches
