@@ -150,22 +150,22 @@ Open points
 -----------
 
 The design review's table "Review of the early boundary register plan"
-lists six findings on this plan (B1 to B6), all open. The most severe, B1,
-is that a tile branch of 90 to 100 ps leaves too little of the 30 ps for
-the spread of the branches, so the target falls to about 60 ps when the
-plan is built. The run record "Tile boundary branch trial" built the
-tile's branch by hand on the placed tile of ``clean-5`` (commit def0a45): one root and one
-leaf level clock the 228 boundary registers 114 to 135 ps after the port at
-SS, about 91 ps ahead of the other registers, with 20.8 ps of spread, and
-repair at the tree stage met the same setup and hold slack in the same
-area. That is short of both targets. The points below were known before the
-review.
+lists six findings on this plan (B1 to B6), all open, with the figures
+measured since. The second development build (``branch-array-2``, commit
+5dc2fda) reads 53.5 ps of boundary skew at SS and 58.8 ps at FF, with flat
+setup +16.3 ps and hold +12.4 ps (run record "Boundary branches at both
+levels"). What is left:
 
-- The tile's builder today clusters its sinks and inserts the tree in one
-  call. A branch built first must stay out of the main tree's balance, and
-  the main tree's spread (73 ps) is not changed by this plan.
-- The top's boundary registers of column 3 stand west of it, in the next
-  region (run record "Top with column boundary trees"); their branch then
-  runs from the column's buffer across the region edge.
-- The gap figure of 0.13 is from ``array-route-5`` and may differ on short
-  branches, where wire is a larger share of the delay.
+- The balance is made on the placement estimate, by region and role. On
+  the routed layout column 3's launching registers, which stand in region
+  2, came about 45 ps late at FF, and the capturing registers of columns 2
+  and 3 up to 47 ps late. A balance of each role and column on the
+  extracted layout, as the ECO makes for the trunk's halves, is not built.
+- The tile's side (SLVT gate and branch) and the top's stages do not
+  scale alike from SS to FF: after the tree stage tile 7 read -1.7 ps at SS
+  and +6.2 ps at FF, and the routed build's worst corner is FF.
+- No clean sign-off run has built the options, and the tile's
+  configuration does not list its boundary registers under
+  ``[[timing.offset]]`` yet.
+- The main tree's spread inside the tile (73 ps) is not changed by this
+  plan.

@@ -396,6 +396,7 @@ until the plan is built and its check has run.
        move is 53 to 137 ps at SS, so hold out of the input register can
        lose about 65 ps at FF, not 45. A doubt until the arrivals are
        listed.
+     - Not stated
      - Take out the buffer level that every region tree carries to follow
        the present tile latency, so that the registers around the column
        registers move earlier with them.
@@ -410,6 +411,7 @@ until the plan is built and its check has run.
        In the top, ``rst_n`` resets the valid bits of the column drain
        registers, a path into an early register. No hold figure at SS is
        given, where the move is twice that at FF.
+     - Not stated
      - List every endpoint ahead of and behind the moved registers,
        clock gating checks included, with slack at SS and FF, and make
        sure hold repair takes the gates' enable pins as endpoints.
@@ -423,6 +425,7 @@ until the plan is built and its check has run.
        each column about 90 ps late, and the 10 ps of extra hold margin at
        the tile edge was set for the present view's error. Only flat timing
        at the end would show it. A doubt.
+     - Not stated
      - Write the view's boundary latency from the boundary flops at SS and
        FF, and set the extra margin from the new view's error.
      - Arcs of the tile's view against the tile's netlist on the boundary
@@ -433,6 +436,7 @@ until the plan is built and its check has run.
        226.6 ps has up to about 135 ps of skew at SS and 65 ps at FF, more
        than any functional path of the plan, and a shift simulation without
        delays cannot show it.
+     - Not stated
      - Stitch each level's early registers as one segment at the end of
        their chains, entered once from a later flop.
      - Shift-mode hold on the scan inputs in the sign-off, and the count of
@@ -444,6 +448,7 @@ until the plan is built and its check has run.
        other branch, it reads skew of that size, and "the port budgets move
        with it" would change a specified figure. A doubt, since the
        reference register was not looked up.
+     - Not stated
      - Name each level's reference register, show where it sits, and keep
        the specified port budgets unchanged.
      - The tile's port budget and skew checks in the sign-off on its
@@ -473,4 +478,5 @@ is closed, since no clean sign-off run has built the plan.
   which a copy of the tile's configuration then listed under
   ``[[timing.offset]]``; at the
   top the branch registers pulled the mean 50.1 ps away from a port
-  register, which the common stages of the second build address.
+  register on the first build; with the common stages of the second build
+  the top's clocks check passed.

@@ -135,3 +135,71 @@ BUFx2 stages, in rounds, up to the latest tenth of its region's leaves; and
 each region's gates and branch root get common stages ahead of both, until
 the branch registers' mean lies within half a stage of the other
 registers' mean. Both sides of every boundary path share those stages.
+
+Top, second build (run ``branch-array-2``)
+------------------------------------------
+
+``make array-final-report handoff`` and ``make flat-timing`` at commit
+5dc2fda, against ``branch-tile-1``. Each region's branch now holds 234
+launching and 129 capturing registers on 53 to 75 leaves. The leaf rounds
+added 421 SLVT BUFx2 stages, after which a region's leaves spread over 18
+to 26 ps at SS on the placement estimate; the balance took one gate stage
+in regions 0 and 3 and two trim stages in region 0, and 2, 4, 3 and 2
+common stages brought the branch registers to the mean of the other
+registers (507.7 ps at SS). After the tree stage the tiles' mean boundary
+skew read -10.7 to +7.8 ps at SS and -1.8 to +7.3 ps at FF, the port
+registers lay -15.1 to +20.8 ps from the mean at SS (-15.3 to +18.7 ps in
+``clean-5``), and the hold repair inserted 1,959 buffers. The hold ECO
+inserted 212 buffers, the setup ECO changed 24 cells, and the router left
+no violation. The final netlist holds 34,015 cells (33,165 in ``clean-5``).
+The top's final reports read setup +16.3 ps at SS and hold +12.4 ps (SS)
+and +15.0 ps (FF).
+
+.. figure:: images/fea_array_floorplan_branch_array_2.png
+
+   Final layout of ``branch-array-2`` from its DEF, drawn by
+   ``scripts/floorplan_image.py`` with the options of ``make pictures`` and
+   one more group, ``--group 'boundary branch buffers=^clk_edge_'``. The
+   705 buffers of the boundary branches lie along the spine beside the
+   column registers; column 3's stand between P3/P7 and F2, west of tiles 3
+   and 7.
+
+Flat timing of both final netlists::
+
+    mode   corner clocks      setup_wns   setup_tns  hold_wns  hold_tns edge_setup edge_hold edge_skew
+    func   SS     propagated       16.3         0.0      12.4       0.0      166.0      50.2      53.5
+    func   FF     propagated      143.1         0.0      15.0       0.0      409.4      20.4      58.8
+    shift  SS     propagated      685.2         0.0      12.4       0.0     6828.5      50.2      53.5
+    shift  FF     propagated      809.2         0.0      15.0       0.0     7071.9      20.4      58.8
+
+The boundary skew is 53.5 ps at SS and 58.8 ps at FF, the best of any
+build (73.4 and 63.9 ps on ``array-route-5``) and still above 30 ps. No
+path now parts above a regional root. The gap between hold and setup skew
+of the pairs reads 32.0 to 52.6 ps at SS (median 42.0) and 19.8 to 35.1 ps
+at FF (median 27.3). The paths beyond 30 ps at FF are:
+
+- 158 setup paths into tiles 3 and 7 from column 3's launching registers
+  (``tile_bcast_hits``, ``tile_prog_word``), whose setup skew has a median
+  of -44.4 ps into ``u_tile_3``: the whole group comes late on the routed
+  layout, while the placement estimate had balanced it to -2.4 ps. These
+  registers stand in region 2, and their leaves hang on region 3's branch.
+- 620 hold paths from tiles 2, 3, 6 and 7 into the capturing
+  ``u_drain.column_data`` registers of columns 2 and 3, up to +47.3 ps:
+  those registers come late at FF against SS, since their leaf stages and
+  the tile's side do not scale alike between the corners.
+
+``signoff run signoff/fea_array.toml -j 6 --only clocks`` on this build
+passed all 16 items: the port skew and the clock edges that failed on the
+first build hold now. The other checks of the top's sign-off were not run
+on this build.
+
+What is left
+------------
+
+The structure halves the derate's gap and brings most boundary paths
+within 30 ps, but the balance is made on the placement estimate, by region
+and role, and the routed layout moves whole groups by 20 to 45 ps. Meeting
+30 ps needs a balance of each role and column on the extracted layout, as
+the ECO already does for the trunk's halves, and stages that scale from SS
+to FF as the tile's side does. Neither is built. The options stay off by
+default until a clean sign-off run has built them.

@@ -389,6 +389,16 @@ table.
      - not kept
      - 0 after the ECO
      - 4,640.5 (the sign-off's cell area)
+   * - branch-array-2
+     - 5dc2fda
+     - ``fea_array``
+     - final, flat timing, sign-off clocks check
+     - +16.3
+     - 0
+     - +12.4 (SS)
+     - 0
+     - 0 after the ECO
+     - 87,144 (design area with the macros)
 
 Records
 -------

@@ -31,7 +31,11 @@ this clock structure have missed and which stays open with its cause (run
 record "Boundary skew of array-route-5 and what bounds it"), so `make
 signoff` fails on that step alone. The gate-level idle power is 12.07% of
 full load (run record "Fifth clean sign-off run"). signoff/pending lists
-every open item with its figure.
+every open item with its figure. A fourth clock structure, the boundary
+registers of both levels on branches of their own, is built as options of
+the flow that are off by default; its second development build reads
+53.5 ps at SS and 58.8 ps at FF, the best so far, and has not been through
+a clean run (run record "Boundary branches at both levels").
 
 ## Release 1.0
 
@@ -127,15 +131,22 @@ exact bound.
   own (array-route-4, 89.9 ps), on the regional roots (array-route-5), and
   column boundary trees (array-route-6, 97.3 ps, not kept). The worst skews
   lie on the drain paths, which the balance by mean does not see apart from
-  the inward paths (design review, findings C2 and C7). A fourth attempt
-  is planned and not built: the boundary registers of both levels on short
-  branches that share the clock down to the buffer ahead of each column's
-  tile gates ("Plan: early boundary registers" in doc/, with the design
-  review's findings on it). A trial of the tile's branch alone
-  (`make tile-boundary-trial` at def0a45 on clean-5's placed tile, run
-  record "Tile boundary branch trial")
-  clocked the boundary registers 114 to 135 ps after the tile's port at SS,
-  about 91 ps ahead of the others, which is short of the plan's target.
+  the inward paths (design review, findings C2 and C7). A fourth attempt,
+  the boundary registers of both levels on branches of their own that share
+  the clock down to each column's regional root ("Plan: early boundary
+  registers" in doc/), is built as the flow options `TILE_BOUNDARY_BRANCH`
+  and `ARRAY_BOUNDARY_BRANCH`, off by default. In development builds
+  (run record "Boundary branches at both levels") it halved the gap
+  between hold and setup skew (31.6 to 45.1 ps at SS on branch-array-1)
+  and read 53.5 ps at SS and 58.8 ps at FF on branch-array-2 (commit
+  5dc2fda), with flat setup +16.3 ps and hold +12.4 ps. What is left is
+  column 3's launching registers and the capturing registers of columns 2
+  and 3, which the routed layout moves 20 to 45 ps from the balance made on
+  the placement estimate; a balance on the extracted layout is not built.
+  The tile's sign-off passed on its build with its boundary registers
+  listed under `[[timing.offset]]` in a copy of its configuration; the
+  top's failed its clocks check on the first build (port skew 50.1 ps), and
+  only that check ran on the second, where it passed.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
@@ -238,7 +249,19 @@ DEF), `make ir-record-maps` (small IR maps of one sign-off run) and
 `scripts/clock_summary.py` (insertion, spread, clock and hold buffers and
 clock power of a routed level). `make tile-boundary-trial` is a trial
 outside the flow: the tile's tree stage with its boundary registers on a
-branch of their own, written to `build/fea_tile/boundary_trial`.
+branch of their own, written to `build/fea_tile/$(TILE_BOUNDARY_TRIAL)`
+(`boundary_trial` unless set), with the variables listed in
+flow/fea_tile.mk.
+
+Options of the clock structure, off by default: `TILE_BOUNDARY_BRANCH=1`
+clocks the tile's input and output registers from a branch of their own,
+and `ARRAY_BOUNDARY_BRANCH=1` hangs the top's boundary registers of each
+clock region on a branch of their own from the regional root, balanced
+against the tile's (the plan "Plan: early boundary registers"). The
+development builds with both, and with `ARRAY_TILE_GATE_CELL=ICGx4_ASAP7_75t_SL`,
+are in the run record "Boundary branches at both levels". With the tile's
+branch, the tile's sign-off needs its 228 boundary registers listed under
+`[[timing.offset]]`, which signoff/fea_tile.toml does not hold yet.
 
 ## Hand-off
 
@@ -280,5 +303,6 @@ The documents are reStructuredText in doc/: the Clevedon-FEA specification
 document (ports, formats, machine function, ring messages, resets), the
 Integration notes, the Design review (faults found in the plan and while
 building, with the tests that cover them) and the plan of the next clock
-change, early boundary registers, which is not built. runs/ holds the table of runs
+change, early boundary registers, which is built as options that are off
+by default. runs/ holds the table of runs
 and a record of each run that decided something.
