@@ -190,8 +190,12 @@ at FF (median 27.3). The paths beyond 30 ps at FF are:
 
 ``signoff run signoff/fea_array.toml -j 6 --only clocks`` on this build
 passed all 16 items: the port skew and the clock edges that failed on the
-first build hold now. The other checks of the top's sign-off were not run
-on this build.
+first build hold now. The full sign-off run that followed (``-j 8``, in a
+folder of its own) gave ``SIGNOFF PASS fea_array: 29 passed``, with setup
++16.3 ps and hold +11.8 ps, 4,649.8 um2 of cells and 216.12 mW at virus
+load (212.78 mW in ``clean-5``). With ``branch-tile-1``'s pass, both levels
+of these builds pass the sign-off command; flat timing's boundary skew is
+the step that fails, as on ``clean-5``.
 
 What is left
 ------------

@@ -521,5 +521,58 @@ it has no IR maps. The top of ``clean-1`` has the grid and tree structure of
 218.6 mW, against 1.64% and 1.30% on ``array-signoff-5`` (run record "First
 clean sign-off run"), and its maps were not added here.
 
+Development builds with boundary branches
+-----------------------------------------
+
+The builds of the run record "Boundary branches at both levels" add clock
+buffers at both levels: the tile's boundary branch (one root, two middle
+and 15 leaf buffers, SLVT) and, on the top of ``branch-array-2``, 705
+buffers of the regional boundary branches, their leaf delay stages and the
+common stages. They are options that are off by default and not a signed
+layout, so they get no row above. Their sign-off runs, each in a folder of
+its own, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Virus power
+     - VDD
+     - VSS
+     - Before (row 9 or 10)
+   * - Tile, ``branch-tile-1`` (commit ea5aa73)
+     - 15.16 mW
+     - 0.348% (2.44 mV)
+     - 0.380% (2.66 mV)
+     - 0.35%, 0.34%
+   * - Top, ``branch-array-2`` (commit 5dc2fda)
+     - 216.12 mW
+     - 1.823% (12.76 mV)
+     - 1.337% (9.36 mV)
+     - 1.52%, 1.32%
+
+Both stay within their shares (0.4% and 2.0%), and the whole rule holds:
+1.25 x (1.823% + 0.348%) = 2.71% on VDD and 1.25 x (1.337% + 0.380%) =
+2.15% on VSS. The top's VDD peak moved to the edge of the program SRAM pair
+P2/P6, at (256.9, 109.4) um. Timing of the same databases: the tile +44.7 ps
+setup at SS and +15.7 ps hold at FF, the top +16.3 ps and +12.4 ps (SS) and
++15.0 ps (FF) in its final reports. The maps were drawn with::
+
+    make ir-record-maps IR_RECORD_RUN=/var/cache/clevedon-fea/bb/so_tile IR_RECORD_NAME=fea_tile_ir IR_RECORD_TAG=branch_tile_1 IR_RECORD_TITLE=branch-tile-1
+    make ir-record-maps IR_RECORD_RUN=/var/cache/clevedon-fea/bb/so_top2 IR_RECORD_NAME=fea_array_ir IR_RECORD_TAG=branch_array_2 IR_RECORD_TITLE=branch-array-2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile, ``branch-tile-1``
+     - Top, ``branch-array-2``
+   * - VDD
+     - .. image:: images/fea_tile_ir_vdd_branch_tile_1.png
+     - .. image:: images/fea_array_ir_vdd_branch_array_2.png
+   * - VSS
+     - .. image:: images/fea_tile_ir_vss_branch_tile_1.png
+     - .. image:: images/fea_array_ir_vss_branch_array_2.png
+
 Not judged in any row: dynamic drop and electromigration. The SRAMs count as
 3 mW each with their Liberty power, so every drop of the top is an estimate.

@@ -392,13 +392,13 @@ table.
    * - branch-array-2
      - 5dc2fda
      - ``fea_array``
-     - final, flat timing, sign-off clocks check
+     - GDS, sign-off (passes), flat timing
      - +16.3
      - 0
-     - +12.4 (SS)
+     - +11.8
      - 0
      - 0 after the ECO
-     - 87,144 (design area with the macros)
+     - 4,649.8 (the sign-off's cell area)
 
 Records
 -------

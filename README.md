@@ -34,8 +34,10 @@ full load (run record "Fifth clean sign-off run"). signoff/pending lists
 every open item with its figure. A fourth clock structure, the boundary
 registers of both levels on branches of their own, is built as options of
 the flow that are off by default; its second development build reads
-53.5 ps at SS and 58.8 ps at FF, the best so far, and has not been through
-a clean run (run record "Boundary branches at both levels").
+53.5 ps at SS and 58.8 ps at FF, the best so far, with SIGNOFF PASS at both
+levels (the tile's with its boundary registers listed as offset in a copy
+of its configuration), and has not been through a clean run (run record
+"Boundary branches at both levels").
 
 ## Release 1.0
 
@@ -143,10 +145,11 @@ exact bound.
   column 3's launching registers and the capturing registers of columns 2
   and 3, which the routed layout moves 20 to 45 ps from the balance made on
   the placement estimate; a balance on the extracted layout is not built.
-  The tile's sign-off passed on its build with its boundary registers
-  listed under `[[timing.offset]]` in a copy of its configuration; the
-  top's failed its clocks check on the first build (port skew 50.1 ps), and
-  only that check ran on the second, where it passed.
+  On those builds the tile's sign-off passed with its boundary registers
+  listed under `[[timing.offset]]` in a copy of its configuration, and the
+  top's failed its clocks check on the first build (port skew 50.1 ps) and
+  passed on the second (SIGNOFF PASS, 29 passed, 216.12 mW at virus load);
+  flat timing's boundary skew is the step that fails there too.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
