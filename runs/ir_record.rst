@@ -362,7 +362,7 @@ against 3%.
      - .. image:: images/fea_array_ir_vss_signoff_4.png
 
 7. Tile clock gates split beside their registers
------------------------------------------------
+------------------------------------------------
 
 ``tile-route-3`` splits every clock gate of the tile by place, so that each
 copy drives at most 16 registers within 25 um, and builds the tree of
@@ -395,7 +395,7 @@ sign-off's slack items at SS (+32.4 ps setup) and FF (+8.1 ps hold).
      - .. image:: images/fea_tile_ir_vss_signoff_3.png
 
 8. Tile gates on the regional roots
-----------------------------------
+-----------------------------------
 
 ``array-route-5`` hangs the tile gates on the regional roots of the top's
 register trunk and is built on the tile of ``tile-route-3`` (run record "Top
@@ -425,7 +425,7 @@ the tiles' views (``make array-final-report``).
      - .. image:: images/fea_array_ir_vss_signoff_5.png
 
 9. Tile hold margin of the closing runs
---------------------------------------
+---------------------------------------
 
 The tile of ``clean-2`` and ``clean-3`` repairs hold to 22 ps on the global
 routing estimate, where ``tile-route-3`` repaired to 15 ps, so that 7 ps of
