@@ -120,10 +120,12 @@ As built
 - Tile. The branch has a root BUFx16f at the ``clk`` pin, two middle
   BUFx16f and a BUFx12f leaf for each 16 registers in order along the spine
   edge, all SLVT (``flow/fea_tile/boundary_branch.tcl``). A branch driven by
-  the tile gate alone, with its leaves on the pin, reached 73 ps at SS but
+  the tile gate alone, with its leaves on the pin, reached 73 ps at SS
+  (trial ``trial_gate``, commit fb76f5f) but
   left 853 data inputs short of hold by up to 130 ps, more than the repair
   could mend (run record "Tile boundary branch trial"). On the routed tile
-  the boundary registers lie 66.0 to 73.1 ps behind the pin at SS and 44.6
+  the boundary registers lie (``branch-tile-1``, commit ea5aa73) 66.0 to
+  73.1 ps behind the pin at SS and 44.6
   to 50.6 ps at FF. The tile's views stage writes their mean beside each
   view (``fea_tile_boundary_CORNER.rpt``), and the top balances against it.
 - The tile's boundary registers are its port registers, and the sign-off
@@ -162,10 +164,11 @@ levels"). What is left:
   and 3 up to 47 ps late. A balance of each role and column on the
   extracted layout, as the ECO makes for the trunk's halves, is not built.
 - The tile's side (SLVT gate and branch) and the top's stages do not
-  scale alike from SS to FF: after the tree stage tile 7 read -1.7 ps at SS
+  scale alike from SS to FF: after the tree stage of ``branch-array-2``
+  tile 7 read -1.7 ps at SS
   and +6.2 ps at FF, and the routed build's worst corner is FF.
 - No clean sign-off run has built the options, and the tile's
   configuration does not list its boundary registers under
   ``[[timing.offset]]`` yet.
-- The main tree's spread inside the tile (73 ps) is not changed by this
+- The main tree's spread inside the tile (73 ps on ``clean-5``) is not changed by this
   plan.

@@ -459,24 +459,26 @@ branches at both levels" (options of the flow, off by default). No finding
 is closed, since no clean sign-off run has built the plan.
 
 - B1: the tile's branch lies 66.0 to 73.1 ps behind the ``clk`` pin at SS
-  on the routed tile, with 7.1 ps of spread, near the 60 ps that the fix
-  gives as an example. On the first top the gap between hold and setup skew
+  on the routed tile of ``branch-tile-1`` (commit ea5aa73), with 7.1 ps of spread, near the 60 ps that the fix
+  gives as an example. On the first top (``branch-array-1``,
+  commit a9db8a8) the gap between hold and setup skew
   fell to 31.6 to 45.1 ps at SS.
 - B2: the region trees no longer carry the delay stage that followed the
   tile's latency (none was added on either build).
 - B3: before repair no gate enable of the tile missed hold on the tile
-  trial's branch; the tile's sign-off on its first routed database passed
-  hold in both modes (+15.7 ps at FF).
+  trials' branches (``trial_gate_census`` and ``trial_root_sl_census``,
+  commit fb76f5f); the tile's sign-off on its first routed database passed
+  hold in both modes (+15.7 ps at FF, ``branch-tile-1``).
 - B4: the tile writes its boundary registers' mean arrival beside each
   view, and the top balances against that, not against the view's clock
   tree arcs.
 - B5: the scan links were not restitched. On the tile trial with an SLVT
-  root (``trial_root_sl_census``) 540 scan inputs missed hold by up to
+  root (``trial_root_sl_census``, commit fb76f5f) 540 scan inputs missed hold by up to
   119.6 ps before repair; the repair mended them.
 - B6: the sign-off holds port registers near the mean arrival of all
-  registers, and read 101.7 ps at SS on the tile's boundary registers,
+  registers, and read 101.7 ps at SS on the tile's boundary registers of ``branch-tile-1``,
   which a copy of the tile's configuration then listed under
   ``[[timing.offset]]``; at the
   top the branch registers pulled the mean 50.1 ps away from a port
-  register on the first build; with the common stages of the second build
-  the top's clocks check passed.
+  register on ``branch-array-1``; with the common stages of
+  ``branch-array-2`` (commit 5dc2fda) the top's clocks check passed.

@@ -57,6 +57,43 @@ sign-off run gave ``SIGNOFF PASS fea_tile: 27 passed``, with the note
 "228 listed registers are not held to the mean arrival". The port budgets
 stayed as specified and held (slack, 30 of 30 items).
 
+Tests of the top's tree stage
+-----------------------------
+
+Before ``branch-array-1``, the top's tree stage with branches ran twice by
+hand on the placed top of ``clean-5`` (``openroad flow/fea_array/cts.tcl``
+with the environment that make exports, ``THREADS=4``, the build folder
+``/var/cache/clevedon-fea/bbtop``), with the code of commit a9db8a8 before
+its trim cells were chosen. The tile's boundary latency was a stand-in of
+109.0 ps at SS and 56.5 ps at FF, read on the placement estimate of the
+tile's tree stage, where a BUFx4 drives ``clk``. Mean boundary skew of the
+tiles, registers after the tile's boundary registers, SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test: tile gate, root stages
+     - Before balance
+     - After balance
+   * - 1: ICGx4 RVT gates, LVT stages
+     - -47.8 to -70.6 ps, -3.2 to -22.7 ps
+     - -6.0 to -16.3 ps, +10.5 to +20.6 ps (2 to 3 stages a region)
+   * - 2: ICGx4 SLVT gates, SLVT stages
+     - -29.3 to -53.1 ps, +3.7 to -16.0 ps
+     - -4.3 to -20.8 ps, +8.6 to +17.0 ps (1 to 3 stages a region)
+
+The two corners stayed about 25 ps apart after the balance. Part of it was
+the stand-in latency, which holds the BUFx4's delay; the views of the routed
+tile, written without a driving cell, read 69.9 and 47.6 ps. The SLVT gate
+shortened the tile's side by about 19 ps at SS and 8 ps at FF, and was kept
+(``ARRAY_TILE_GATE_CELL=ICGx4_ASAP7_75t_SL``); the root stages were then
+chosen from SLVT and RVT buffers for the worse corner. With the routed
+tile's latency ``branch-array-1`` balanced at -3.5 to +5.5 ps at SS and
+-0.2 to +9.1 ps at FF. Two more runs of the tree stage, on the placed top of
+``branch-array-1`` with the code of commits 3aee400 and 5dc2fda, checked the
+second build's changes before it ran; the second is the tree stage of
+``branch-array-2`` given below.
+
 Top (run ``branch-array-1``)
 ----------------------------
 

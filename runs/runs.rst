@@ -359,6 +359,36 @@ table.
      - not run
      - not run
      - 5,288 (design area)
+   * - trial_gate (tile-boundary-trial)
+     - fb76f5f
+     - ``fea_tile``
+     - clock tree and repair (trial), failed: RSZ-0060
+     - +5.4 before hold repair
+     - not kept
+     - -40.0 left after 7,086 buffers
+     - not run
+     - not run
+     - +10.7% in hold repair
+   * - trial_root_sl (tile-boundary-trial)
+     - fb76f5f
+     - ``fea_tile``
+     - clock tree and repair (trial)
+     - +44.9
+     - 0
+     - +21.7 (both corners)
+     - not run
+     - not run
+     - 5,310 (design area)
+   * - top tree-stage tests 1 and 2
+     - a9db8a8
+     - ``fea_array``
+     - clock tree (tests, placed top of clean-5)
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
    * - trial_root_sl_mid2 (tile-boundary-trial)
      - fb76f5f
      - ``fea_tile``

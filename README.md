@@ -33,8 +33,9 @@ signoff` fails on that step alone. The gate-level idle power is 12.07% of
 full load (run record "Fifth clean sign-off run"). signoff/pending lists
 every open item with its figure. A fourth clock structure, the boundary
 registers of both levels on branches of their own, is built as options of
-the flow that are off by default; its second development build reads
-53.5 ps at SS and 58.8 ps at FF, the best so far, with SIGNOFF PASS at both
+the flow that are off by default; its second development build
+(branch-array-2, commit 5dc2fda, on the tile of branch-tile-1, commit
+ea5aa73) reads 53.5 ps at SS and 58.8 ps at FF, the best so far, with SIGNOFF PASS at both
 levels (the tile's with its boundary registers listed as offset in a copy
 of its configuration), and has not been through a clean run (run record
 "Boundary branches at both levels").
@@ -139,7 +140,8 @@ exact bound.
   registers" in doc/), is built as the flow options `TILE_BOUNDARY_BRANCH`
   and `ARRAY_BOUNDARY_BRANCH`, off by default. In development builds
   (run record "Boundary branches at both levels") it halved the gap
-  between hold and setup skew (31.6 to 45.1 ps at SS on branch-array-1)
+  between hold and setup skew (31.6 to 45.1 ps at SS on branch-array-1,
+  commit a9db8a8)
   and read 53.5 ps at SS and 58.8 ps at FF on branch-array-2 (commit
   5dc2fda), with flat setup +16.3 ps and hold +12.4 ps. What is left is
   column 3's launching registers and the capturing registers of columns 2
@@ -147,8 +149,8 @@ exact bound.
   the placement estimate; a balance on the extracted layout is not built.
   On those builds the tile's sign-off passed with its boundary registers
   listed under `[[timing.offset]]` in a copy of its configuration, and the
-  top's failed its clocks check on the first build (port skew 50.1 ps) and
-  passed on the second (SIGNOFF PASS, 29 passed, 216.12 mW at virus load);
+  top's failed its clocks check on branch-array-1 (port skew 50.1 ps) and
+  passed on branch-array-2 (SIGNOFF PASS, 29 passed, 216.12 mW at virus load);
   flat timing's boundary skew is the step that fails there too.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
