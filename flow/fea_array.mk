@@ -29,7 +29,9 @@ ARRAY_MAX_ROUTING_LAYER := M7
 ARRAY_MAX_SUPPLY_LAYER := M9
 
 # clock tree and repair
-ARRAY_TILE_GATE_CELL := ICGx4_ASAP7_75t_R
+# The SLVT gate clocks a tile about 19 ps earlier at SS and 8 ps at FF than the RVT one, which
+# leaves the boundary branches less to make up (run record "Boundary branches at both levels").
+ARRAY_TILE_GATE_CELL := ICGx4_ASAP7_75t_SL
 # The specification asks for 10 ps of setup and hold slack at sign-off. The ECOs of array-route-4
 # aimed at 10 ps of hold and 5 ps of setup on the extracted wires, and the sign-off read 8.9 and
 # 4.2 ps, so repair and both ECOs aim at 15 ps.
@@ -76,11 +78,11 @@ ARRAY_CLOCK_TRIM_BUFFERS := BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t
 # 8.0 mW less. A BUFx2 stage that drives the next took 17 ps at SS there, against 21 ps for a BUFx12.
 ARRAY_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_L
 ARRAY_CLOCK_DELAY_STEP_PS := 18
-# boundary branches (plan of early boundary registers, not the default): with
-# ARRAY_BOUNDARY_BRANCH = 1 each clock region's boundary registers hang on a branch of their own from
-# the regional root, balanced against the tile's boundary registers, which the tile then clocks
-# from a branch of its own too (TILE_BOUNDARY_BRANCH = 1).
-ARRAY_BOUNDARY_BRANCH := 0
+# boundary branches (plan of early boundary registers): with ARRAY_BOUNDARY_BRANCH = 1, the default,
+# each clock region's boundary registers hang on a branch of their own from the regional root,
+# balanced against the tile's boundary registers, which the tile then clocks from a branch of its
+# own too (TILE_BOUNDARY_BRANCH = 1). With 0 the top builds the structure of clean-5.
+ARRAY_BOUNDARY_BRANCH := 1
 ARRAY_BRANCH_ROOT := BUFx16f_ASAP7_75t_SL
 ARRAY_BRANCH_LEAF := BUFx12f_ASAP7_75t_SL
 ARRAY_BRANCH_GROUP := 8

@@ -95,13 +95,13 @@ $(eval $(call content_stamp,$(TILE_BUILD)/place/inputs.sha,\
 $(TILE_BUILD)/place/fea_tile.odb: $(TILE_BUILD)/place/inputs.sha
 	$(call openroad,$(TILE_BUILD)/place/place.log,flow/fea_tile/place.tcl,$(tile_env))
 
-# boundary branch (plan of early boundary registers, not the default)
-# With TILE_BOUNDARY_BRANCH = 1 the tree stage clocks the 228 input and output registers from a
+# boundary branch (plan of early boundary registers)
+# With TILE_BOUNDARY_BRANCH = 1, the default, the tree stage clocks the 228 input and output registers from a
 # branch of their own: a root buffer at the clk pin, TILE_BOUNDARY_MIDS middle buffers and a leaf
 # buffer for each TILE_BOUNDARY_GROUP_SIZE registers in order along the spine edge. In the trial
 # "trial_root_sl_mid2" of the run record "Tile boundary branch trial" these values clocked them
 # 104 to 113 ps after the tile gate's input at SS.
-TILE_BOUNDARY_BRANCH := 0
+TILE_BOUNDARY_BRANCH := 1
 TILE_BOUNDARY_FLOPS := 228
 TILE_BOUNDARY_GROUP_SIZE := 16
 TILE_BOUNDARY_LEAF_BUFFER := BUFx12f_ASAP7_75t_SL

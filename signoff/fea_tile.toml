@@ -48,3 +48,8 @@ reason = "scan flops, chains and the clock gates' test enables are added by the 
 [power]
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+
+# the input and output registers, clocked from a branch of their own ahead of the other registers
+[[timing.offset]]
+name = ["tile_rst_n*", "beat_valid*", "beat_end*", "program_valid*", "drain_request*", "beat_hits*", "beat_codes*", "program_index*", "program_word*", "drain_valid*", "drain_data*"]
+reason = "the tile's boundary branch clocks its input and output registers about 100 ps at SS ahead of the mean arrival, to meet the array's boundary registers (Plan: early boundary registers)"
