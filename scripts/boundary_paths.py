@@ -6,6 +6,11 @@ is listed by tile and direction (into the tile or out of it), and by whether the
 capture clocks still share the path down to a regional root of the top's tree
 (clk_tree_region_N), or part above it. The skew is that of scripts/flat_timing.py: capture clock
 arrival less launch clock arrival, with the reconvergence credit.
+
+The last part of each log's listing bounds what a balance of the top's leaves could reach: a delay
+added ahead of the clock buffer that drives a top register moves the skew of all that buffer's
+boundary paths, setup and hold alike, by the same amount, so no such delay brings them nearer zero
+than half their spread. The bound is taken at the log's corner alone.
 """
 
 import argparse
@@ -46,6 +51,26 @@ def classify(block_text, path):
     return match.group(1), direction, shared
 
 
+def top_leaf(block_text, path, direction):
+    """The clock buffer that drives the top register of a boundary path, from its clock path."""
+    register = (path["start"] if direction == "in" else path["end"]).split()[0]
+    previous = None
+    for line in block_text.splitlines():
+        fields = line.split()
+        if "(rise edge)" in line or "(fall edge)" in line:
+            previous = None
+            continue
+        pins = [field for field in fields if "/" in field]
+        if pins and pins[0] == f"{register}/CLK":
+            if previous is None:
+                break
+            return previous
+        if len(fields) >= 4 and fields[2] in ("^", "v"):
+            # a register clocked straight from the port has the port as its buffer
+            previous = pins[0].rsplit("/", 1)[0] if pins else fields[3]
+    raise ValueError(f"no clock buffer ahead of {register}/CLK in the path from {path['start'].split()[0]}")
+
+
 def describe(values):
     return (f"n={len(values):5d} min {min(values):6.1f} median {statistics.median(values):6.1f} "
             f"max {max(values):6.1f}")
@@ -69,6 +94,7 @@ def main():
         nominal = "derate off" if re.search(r"^derate off$", text, re.M) else "with derate"
         print(f"{path.stem} ({nominal})")
         pairs = {}
+        leaves = {}
         for side in ("max", "min"):
             body = found[f"boundary {side}"]
             blocks = body.split("Startpoint: ")[1:]
@@ -86,6 +112,13 @@ def main():
                 if record["skew"] is None:
                     continue
                 tile, direction, shared = classify(block, record)
+                try:
+                    leaf = top_leaf(block, record, direction)
+                except ValueError as error:
+                    print(f"FAIL boundary_paths: {log} boundary {side}: {error}")
+                    return 1
+                # signed so that a delay ahead of the leaf adds to every value
+                leaves.setdefault(leaf, []).append(record["skew"] if direction == "out" else -record["skew"])
                 groups.setdefault((tile, direction), []).append(record["skew"])
                 pairs.setdefault(side, {})[(record["start"], record["end"])] = (record["skew"], shared)
                 by_root[shared].append(record["skew"])
@@ -108,6 +141,12 @@ def main():
         for shared, label in ((True, "clocks share a regional root"), (False, "clocks part above the regional roots")):
             gaps = [pairs["min"][key][0] - pairs["max"][key][0] for key in both if pairs["max"][key][1] == shared]
             print(f"    {label}: {describe(gaps) if gaps else 'none'}")
+        bounds = sorted(((max(values) - min(values)) / 2, leaf, len(values)) for leaf, values in leaves.items())
+        print(f"  best balance of each of the {len(bounds)} top clock buffers that drive boundary registers, "
+              f"half the spread of its paths' skew, in ps")
+        print(f"    {describe([bound for bound, _, _ in bounds])}")
+        for bound, leaf, count in reversed(bounds[-5:]):
+            print(f"    {leaf}: {bound:.1f} ({count} paths)")
     return 0
 
 

@@ -43,7 +43,8 @@ def main():
         print(f"truncated report refused: {error}")
     # the boundary breakdown reads the same logs and refuses the same truncated one
     script = Path(__file__).resolve().parents[2] / "scripts" / "boundary_paths.py"
-    for case, expected in (("flat_timing_good.log", 0), ("flat_timing_truncated.log", 1)):
+    for case, expected in (("flat_timing_good.log", 0), ("flat_timing_truncated.log", 1),
+                           ("flat_timing_no_leaf.log", 1)):
         run = subprocess.run([sys.executable, str(script), str(CASES / case)], capture_output=True, text=True)
         if run.returncode != expected:
             print(f"FAIL boundary breakdown of {case}: exit status {run.returncode}, expected {expected}")
