@@ -696,11 +696,38 @@ Tile clock latency
 
 The tile's flops lie one gate and one tile tree behind the regional root,
 about 150 to 250 ps at SS and 75 to 120 ps at FF. The tile's timing view
-carries this latency on its pins, with no driving cell on its clock. The top
-balances its boundary registers against it: while the boundary registers of
-any region come early, every region's register tree gets one more buffer
-below its root, and then a buffer ahead of a region's gates is kept where it
-brings the region's mean boundary skew nearer zero.
+carries this latency on its pins, with no driving cell on its clock.
+
+Both levels clock their boundary registers from branches of their own
+("Plan: early boundary registers"), since on a shared tree the derate on the
+clock path that a boundary pair does not share left 59 to 83 ps between its
+hold and its setup skew at SS (run record "Boundary branches at both
+levels"):
+
+- In the tile, the 228 input and output registers hang on a branch from the
+  ``clk`` pin: a root BUFx16f, two middle BUFx16f and a BUFx12f leaf for each
+  16 registers along the spine edge, all SLVT. They lie about 70 ps behind
+  the pin at SS and 48 ps at FF, about 100 ps ahead of the tile's other
+  registers. The tile writes their arrival beside its timing views, and its
+  sign-off configuration lists them as registers clocked apart for pin
+  timing.
+- In the top, each clock region's boundary registers, those that drive tile
+  inputs and those that take tile outputs through up to six cells, hang on a
+  branch from the regional root: a root at their centroid, middle buffers of
+  their own for the launching and the capturing registers, and leaves of at
+  most eight registers within 30 um. Early leaves get SLVT BUFx2 stages in
+  rounds, up to the latest tenth of the region's leaves. Each role is then
+  balanced against the tile's boundary registers by trim stages chosen from
+  SLVT and RVT buffers for the worse corner. Stages ahead of both the
+  region's tile gates and the branch root bring the branch registers to the
+  mean arrival of the other registers, from which the port budgets count.
+  The tile gates are SLVT ICGx4.
+
+A buffer ahead of a region's gates is kept where it brings the region's mean
+boundary skew nearer zero. Without branches (flow options
+``TILE_BOUNDARY_BRANCH`` and ``ARRAY_BOUNDARY_BRANCH`` at 0), every region's
+register tree also gets one more buffer below its root while the boundary
+registers of any region come early.
 
 .. list-table::
    :header-rows: 1
