@@ -1,16 +1,19 @@
 Plan: early boundary registers
 ==============================
 
-Status: built as options of the flow, off by default:
+Status: built as the flow's default since commit 1573a30:
 ``TILE_BOUNDARY_BRANCH = 1`` in the tile's tree stage and
 ``ARRAY_BOUNDARY_BRANCH = 1`` in the top's, with the tile gates in SLVT
-(``ARRAY_TILE_GATE_CELL = ICGx4_ASAP7_75t_SL``). Without them the flow builds
-the clock structure of the specification's sections "Clock gating" and
-"Tile clock latency", as in ``clean-5``. The section "As built" below says
-where the build departs from the plan; the run record "Boundary branches at
-both levels" gives its results. This plan is the fourth attempt at the
-specification's boundary skew of 30 ps at every tile boundary. It changes
-the clock structure of both levels and no RTL.
+(``ARRAY_TILE_GATE_CELL = ICGx4_ASAP7_75t_SL``) and the tile's boundary
+registers listed under ``[[timing.offset]]`` in its sign-off
+configuration. With both options at 0 the flow builds the earlier clock
+structure, as in ``clean-5``. The section "As built" below says where the
+build departs from the plan; the run records "Boundary branches at both
+levels" and "Sixth clean sign-off run" give its results. This plan is the
+fourth attempt at the specification's boundary skew of 30 ps at every tile
+boundary. It changes the clock structure of both levels and no RTL. It
+halved the boundary skew (54.6 ps at SS on ``clean-6`` against 126.1 ps on
+``clean-5``) and misses 30 ps.
 
 Why the structure must change
 -----------------------------
@@ -152,23 +155,30 @@ Open points
 -----------
 
 The design review's table "Review of the early boundary register plan"
-lists six findings on this plan (B1 to B6), all open, with the figures
-measured since. The second development build (``branch-array-2``, commit
-5dc2fda) reads 53.5 ps of boundary skew at SS and 58.8 ps at FF, with flat
-setup +16.3 ps and hold +12.4 ps (run record "Boundary branches at both
-levels"). What is left:
+lists six findings on this plan (B1 to B6), with the figures measured
+since. The clean run ``clean-6`` (commit 1573a30) reads 54.6 ps of boundary
+skew at SS and 55.0 ps at FF, with flat setup +15.6 ps and hold +14.8 ps,
+and passes every other step of ``make signoff`` (run record "Sixth clean
+sign-off run"). What is left:
 
+- A pair's hold skew lies 31.8 to 52.0 ps above its setup skew at SS. Half
+  the spread of each top leaf's boundary skews, the bound of any balance of
+  that leaf, reads up to 31.3 ps at SS on the leaves of column 3's
+  launching registers, which stand 80 to 150 um west of their tile gates;
+  so no balance of this structure meets 30 ps there.
 - The balance is made on the placement estimate, by region and role. On
-  the routed layout column 3's launching registers, which stand in region
-  2, came about 45 ps late at FF, and the capturing registers of columns 2
-  and 3 up to 47 ps late. A balance of each role and column on the
-  extracted layout, as the ECO makes for the trunk's halves, is not built.
+  the routed layout column 3's launching registers come late and the
+  capturing registers of columns 2 and 3 come late at FF, by 20 to 45 ps.
+  A balance of each leaf on the extracted layout, at both corners, is not
+  built.
 - The tile's side (SLVT gate and branch) and the top's stages do not
-  scale alike from SS to FF: after the tree stage of ``branch-array-2``
-  tile 7 read -1.7 ps at SS
-  and +6.2 ps at FF, and the routed build's worst corner is FF.
-- No clean sign-off run has built the options, and the tile's
-  configuration does not list its boundary registers under
-  ``[[timing.offset]]`` yet.
-- The main tree's spread inside the tile (73 ps on ``clean-5``) is not changed by this
-  plan.
+  scale alike from SS to FF.
+- A fifth attempt would need all of: column registers kept within a few
+  tens of microns of their tile gates, the branch split at the column's
+  gates rather than at the regional root, a tile branch of one level less,
+  and a balance of each leaf on the extracted layout at both corners. With
+  the tile's side at about 110 to 130 ps at SS below the gate's input and
+  both sides equal, the gap stays at 32 to 38 ps, which leaves 11 to 14 ps
+  for balance error and spread.
+- The main tree's spread inside the tile (73 ps on ``clean-5``) is not
+  changed by this plan.

@@ -455,8 +455,18 @@ until the plan is built and its check has run.
        first routed database
 
 Measured since the review, on the builds of the run record "Boundary
-branches at both levels" (options of the flow, off by default). No finding
-is closed, since no clean sign-off run has built the plan.
+branches at both levels", and on ``clean-6`` (commit 1573a30, run record
+"Sixth clean sign-off run"), the first clean sign-off run of the plan as
+the flow's default, whose tile equals ``branch-tile-1`` and whose top
+repeats ``branch-array-2`` up to its tree stage. On ``clean-6`` both levels
+pass the sign-off command, and flat timing reads 54.6 ps of boundary skew
+at SS and 55.0 ps at FF, with hold skew 31.8 to 52.0 ps above setup skew at
+SS. B1 stays open: its budget is not met. B2 to B5 stay open, since their
+checks passed on these runs but the listings that their fixes ask for were
+not written. B6: the tile's committed configuration lists the 228 boundary
+registers under ``[[timing.offset]]``, the port budgets are unchanged, and
+the clocks check passes at both levels on ``clean-6``; the reference
+register was not named, so B6 stays open too.
 
 - B1: the tile's branch lies 66.0 to 73.1 ps behind the ``clk`` pin at SS
   on the routed tile of ``branch-tile-1`` (commit ea5aa73), with 7.1 ps of spread, near the 60 ps that the fix

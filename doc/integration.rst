@@ -353,7 +353,11 @@ specification's 30 ps, counted on every endpoint through the tile ports.
 The best boundary skew, 73.4 ps at SS, came from ``array-route-5`` (run
 ``flat-route5-all``, commit 0cab518, run record "Boundary skew of
 array-route-5 and what bounds it"). A flat chip-level analysis should
-expect the same.
+expect the same. Since commit 1573a30 the flow clocks the boundary
+registers of both levels from branches of their own; its clean run
+``clean-6`` reads 54.6 ps at SS and 55.0 ps at FF of boundary skew, with
++15.6 ps of setup and +14.8 ps of hold, and is not a release (run record
+"Sixth clean sign-off run").
 
 Scan
 ----
@@ -632,6 +636,8 @@ Estimates and unchecked items
   boundary registers do not share keep every such pair above about 29 ps.
   Its setup and hold slack, +14.7 ps and +11.4 ps on ``clean-4``, hold the
   10 ps margin.
+  The boundary branches of ``clean-6`` (commit 1573a30) bring it to
+  54.6 ps at SS, still above the bound.
 - The block is not signed off, because of the boundary skew. ``clean-4``,
   ``make signoff`` from an empty build folder, gives SIGNOFF PASS at both
   levels and passes every other project script, the hand-off read-back

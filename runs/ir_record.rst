@@ -574,5 +574,59 @@ setup at SS and +15.7 ps hold at FF, the top +16.3 ps and +12.4 ps (SS) and
      - .. image:: images/fea_tile_ir_vss_branch_tile_1.png
      - .. image:: images/fea_array_ir_vss_branch_array_2.png
 
+11. Boundary branches by default, clean run
+------------------------------------------
+
+``clean-6`` (commit 1573a30, run record "Sixth clean sign-off run") built
+the boundary branches of both levels and the SLVT tile gates as the flow's
+default, in a clean ``make signoff``. Before: ``clean-5`` (row 10's
+structure, commit 9630f7b). The maps were drawn from that run's sign-off ir
+output with::
+
+    make ir-record-maps IR_RECORD_RUN=build/signoff/fea_tile IR_RECORD_NAME=fea_tile_ir IR_RECORD_TAG=clean_6 IR_RECORD_TITLE=clean-6
+    make ir-record-maps IR_RECORD_RUN=build/signoff/fea_array IR_RECORD_NAME=fea_array_ir IR_RECORD_TAG=clean_6 IR_RECORD_TITLE=clean-6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Virus power
+     - VDD
+     - VSS
+     - Before (``clean-5``)
+   * - Tile
+     - 15.16 mW
+     - 0.348% (2.44 mV)
+     - 0.380% (2.66 mV)
+     - 0.349%, 0.336%
+   * - Top
+     - 216.08 mW
+     - 1.828% (12.80 mV)
+     - 1.337% (9.36 mV)
+     - 1.516%, 1.320%
+
+Both stay within their shares (0.4% and 2.0%), and the whole rule holds:
+1.25 x (1.828% + 0.348%) = 2.72% on VDD and 1.25 x (1.337% + 0.380%) =
+2.15% on VSS. The tile equals ``branch-tile-1`` byte for byte and its maps
+are the same. Timing of the same databases, flat timing of both final
+netlists in both modes: setup +15.6 ps at SS and +143.0 ps at FF, hold
++17.3 ps at SS and +14.8 ps at FF in ``func``, and the same worst hold in
+``shift`` (setup +683.3 and +808.4 ps); the sign-off reads the tile at
++44.7 ps setup (SS) and +15.7 ps hold (FF), the top at +15.6 ps and
++14.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile, ``clean-6``
+     - Top, ``clean-6``
+   * - VDD
+     - .. image:: images/fea_tile_ir_vdd_clean_6.png
+     - .. image:: images/fea_array_ir_vdd_clean_6.png
+   * - VSS
+     - .. image:: images/fea_tile_ir_vss_clean_6.png
+     - .. image:: images/fea_array_ir_vss_clean_6.png
+
 Not judged in any row: dynamic drop and electromigration. The SRAMs count as
 3 mW each with their Liberty power, so every drop of the top is an estimate.

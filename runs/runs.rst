@@ -429,6 +429,26 @@ table.
      - 0
      - 0 after the ECO
      - 4,649.8 (the sign-off's cell area)
+   * - clean-6, tile
+     - 1573a30
+     - ``fea_tile``
+     - GDS, sign-off
+     - +44.7
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0
+     - 5,276 (the sign-off's cell area)
+   * - clean-6, top
+     - 1573a30
+     - ``fea_array``
+     - GDS, sign-off
+     - +15.6
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0 after the ECO
+     - 4,637 (the sign-off's cell area)
 
 Records
 -------
@@ -471,3 +491,4 @@ Records
    clean_signoff_5
    tile_boundary_trial
    boundary_branches
+   clean_signoff_6

@@ -8,10 +8,10 @@ ten feature words of 512 bits. The top (`fea_array`) holds the input stage,
 the broadcast and drain pipelines, eight program SRAMs, four feature SRAMs
 and a configuration ring on its own clock.
 
-![Floorplan of the final layout of clean-5](runs/images/fea_array_floorplan_clean_5.png)
+![Floorplan of the final layout of clean-6](runs/images/fea_array_floorplan_clean_6.png)
 
-*Final layout of clean-5, 477.36 x 238.68 um, drawn from its DEF
-without wires (`make pictures`). The eight tiles stand above and below the
+*Final layout of clean-6, 477.36 x 238.68 um, drawn from its DEF
+without wires (`make pictures`, with the boundary branch buffers as a group of their own). The eight tiles stand above and below the
 spine, which holds the program SRAM pairs (P0 to P7) and the feature SRAM
 pairs (F0 to F3). The top's cells, shaded by placed area, lie along the
 spine and in the margins at both ends. The hit, ring, clock, reset and scan
@@ -20,25 +20,19 @@ edge.*
 
 The block is not signed off yet. It is signed off when one `make signoff`
 from a clean checkout gives SIGNOFF PASS at both levels and every project
-script passes. The latest run, clean-5 (commit 9630f7b, an empty build
-folder, THREADS=8, 2 h 59 min), gives SIGNOFF PASS at both levels: the tile
-with +37.9 ps of setup at SS and +15.5 ps of hold at FF, the top with
-+13.1 ps and +11.7 ps, both above the specification's 10 ps of margin.
+script passes. The latest run, clean-6 (commit 1573a30, an empty build
+folder, THREADS=8, 2 h 11 min), gives SIGNOFF PASS at both levels: the tile
+with +44.7 ps of setup at SS and +15.7 ps of hold at FF, the top with
++15.6 ps and +14.7 ps, both above the specification's 10 ps of margin.
 Every project script passed but one, the hand-off read-back of both levels
-included. Flat timing holds the margin (+13.1 ps setup, +11.7 ps hold) but
-misses the 30 ps boundary skew (126.1 ps at SS), which three attempts on
-this clock structure have missed and which stays open with its cause (run
-record "Boundary skew of array-route-5 and what bounds it"), so `make
-signoff` fails on that step alone. The gate-level idle power is 12.07% of
-full load (run record "Fifth clean sign-off run"). signoff/pending lists
-every open item with its figure. A fourth clock structure, the boundary
-registers of both levels on branches of their own, is built as options of
-the flow that are off by default; its second development build
-(branch-array-2, commit 5dc2fda, on the tile of branch-tile-1, commit
-ea5aa73) reads 53.5 ps at SS and 58.8 ps at FF, the best so far, with SIGNOFF PASS at both
-levels (the tile's with its boundary registers listed as offset in a copy
-of its configuration), and has not been through a clean run (run record
-"Boundary branches at both levels").
+included. Flat timing holds the margin (+15.6 ps setup, +14.8 ps hold) but
+misses the 30 ps boundary skew: 54.6 ps at SS and 55.0 ps at FF, against
+126.1 ps on clean-5, so `make signoff` fails on that step alone. clean-6 is
+the first clean run of the fourth clock structure, the boundary registers
+of both levels on branches of their own, now the flow's default. Four
+attempts have missed the boundary skew, and it stays open with what limits
+it (run record "Sixth clean sign-off run"). The gate-level idle power is
+12.91% of full load. signoff/pending lists every open item with its figure.
 
 ## Release 1.0
 
@@ -86,31 +80,32 @@ from a report, a review or a failing test, written in its commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +37.9 ps setup at SS, +15.5 ps hold at FF, routed and extracted, SIGNOFF PASS | tile sign-off of clean-5 | 9630f7b |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +13.1 ps setup at SS, +11.7 ps hold at FF with the tiles' views, SIGNOFF PASS; flat timing of both netlists the same, +13.1 ps and +11.7 ps | top sign-off and `make flat-timing` of clean-5 | 9630f7b |
+| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +44.7 ps setup at SS, +15.7 ps hold at FF, routed and extracted, SIGNOFF PASS | tile sign-off of clean-6 | 1573a30 |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +15.6 ps setup at SS, +14.7 ps hold at FF with the tiles' views, SIGNOFF PASS; flat timing of both netlists +15.6 ps and +14.8 ps | top sign-off and `make flat-timing` of clean-6 | 1573a30 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
 | Query switch (exception) | start beat at state by edge M + 11 | 21 | `make latency` | 744d0d8 |
-| SLVT share | at most 35% of cells | 10.8% tile, 1.9% top (final netlists) | `make slvt-final` in clean-5 | 9630f7b |
+| SLVT share | at most 35% of cells | 10.7% tile, 3.4% top (final netlists) | `make slvt-final` in clean-6 | 1573a30 |
 | Tile shape | square within 1.2:1, 56% start | 102.600 x 85.860 um (1.195:1), 56% start | tile-place-2 | dec4f14 |
 | Die outline | 2:1 | 477.36 x 238.68 um | floorplan in `make ci` | dec4f14 |
 | Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
-| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.349% (VDD) and 0.336% (VSS) at 14.98 mW; top 1.516% and 1.320% at 212.78 mW (clean-5 reads the same); 2.33% and 2.07% at 1.25 x virus power for both levels together (clean-4) | sign-off of clean-5 and clean-4, runs/ir_record.rst | 9630f7b, 0a7e8c3 |
-| Idle power | at most 15% of full load | 12.07% on the final netlists, from gate-level activity of the stream run (16.37 mW idle against 135.65 mW sustained, standard cells; the clock network 51.2% of idle cell power); 10.00% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-5 | 9630f7b |
-| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-5 | 9630f7b |
-| Boundary skew | 30 ps at every tile boundary | 126.1 ps at SS and 105.7 ps at FF on every endpoint through the tile ports, fails (best 73.4 ps at SS and 63.9 ps at FF on array-route-5); at SS no balance of this clock structure can meet it (run record "Boundary skew of array-route-5 and what bounds it") | `make flat-timing` in clean-5; array-route-5 | 9630f7b; 0cab518 on the layouts of b446a47 and aca4282 |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.348% (VDD) and 0.380% (VSS) at 15.16 mW; top 1.828% and 1.337% at 216.08 mW; 2.72% and 2.15% at 1.25 x virus power for both levels together | sign-off of clean-6, runs/ir_record.rst | 1573a30 |
+| Idle power | at most 15% of full load | 12.91% on the final netlists, from gate-level activity of the stream run (17.87 mW idle against 138.41 mW sustained, standard cells; the clock network 55.3% of idle cell power); 10.72% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-6 | 1573a30 |
+| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-6 | 1573a30 |
+| Boundary skew | 30 ps at every tile boundary | 54.6 ps at SS and 55.0 ps at FF on every endpoint through the tile ports, fails (126.1 ps at SS on clean-5); four attempts missed it, and a balance of each top leaf at one corner alone would still leave 31.3 ps at SS (run record "Sixth clean sign-off run") | `make flat-timing` in clean-6 | 1573a30 |
 
-The tile draws 14.98 mW and the top 212.78 mW at TT over the virus run's
+The tile draws 15.16 mW and the top 216.08 mW at TT over the virus run's
 sustained window, by the sign-off's power check on the extracted final
-netlists of clean-5 (and of clean-4).
+netlists of clean-6 (14.98 and 212.78 mW on clean-5, before the boundary
+branches).
 
-Cell counts: the tile synthesizes to 34,841 cells and holds 40,680 in its
-final netlist with scan, the clock tree and repair buffers. The top without
+Cell counts: the tile synthesizes to 34,841 cells and holds 40,899 in its
+final netlist with scan, the clock tree and repair buffers (clean-6). The top without
 its tiles synthesizes to 24,225 cells (the limit for the synthesized
-netlist is 39,000) and holds 33,165 cells in its final netlist (clean-5). The
+netlist is 39,000) and holds 33,842 cells in its final netlist (clean-6). The
 statement of work estimated 24,500 cells a tile, so the tile holds ten
 machines rather than the planned twelve (run record "Trial synthesis of the
 tile").
@@ -123,35 +118,21 @@ exact bound.
 
 ## Open items and known weaknesses
 
-- Boundary skew. Flat timing of clean-5 reads 126.1 ps at SS and 105.7 ps
-  at FF against 30 ps (73.4 and 63.9 ps on array-route-5, the best). At SS a
-  pair of boundary registers that share a regional root reads its hold skew
-  58.8 to 75.8 ps above its setup skew, from the derate and the kit's early
-  and late pin capacitances on about 260 ps of unshared clock path a side,
-  so that no balance brings both under 30 ps; the bound needs about 150 ps
-  or less a side (run record "Boundary skew of array-route-5 and what
-  bounds it"). Three attempts missed it: the tile gates on a trunk of their
-  own (array-route-4, 89.9 ps), on the regional roots (array-route-5), and
-  column boundary trees (array-route-6, 97.3 ps, not kept). The worst skews
-  lie on the drain paths, which the balance by mean does not see apart from
-  the inward paths (design review, findings C2 and C7). A fourth attempt,
-  the boundary registers of both levels on branches of their own that share
-  the clock down to each column's regional root ("Plan: early boundary
-  registers" in doc/), is built as the flow options `TILE_BOUNDARY_BRANCH`
-  and `ARRAY_BOUNDARY_BRANCH`, off by default. In development builds
-  (run record "Boundary branches at both levels") it halved the gap
-  between hold and setup skew (31.6 to 45.1 ps at SS on branch-array-1,
-  commit a9db8a8)
-  and read 53.5 ps at SS and 58.8 ps at FF on branch-array-2 (commit
-  5dc2fda), with flat setup +16.3 ps and hold +12.4 ps. What is left is
-  column 3's launching registers and the capturing registers of columns 2
-  and 3, which the routed layout moves 20 to 45 ps from the balance made on
-  the placement estimate; a balance on the extracted layout is not built.
-  On those builds the tile's sign-off passed with its boundary registers
-  listed under `[[timing.offset]]` in a copy of its configuration, and the
-  top's failed its clocks check on branch-array-1 (port skew 50.1 ps) and
-  passed on branch-array-2 (SIGNOFF PASS, 29 passed, 216.12 mW at virus load);
-  flat timing's boundary skew is the step that fails there too.
+- Boundary skew. Flat timing of clean-6 reads 54.6 ps at SS and 55.0 ps
+  at FF against 30 ps (126.1 and 105.7 ps on clean-5). Four attempts missed
+  it: the tile gates on a trunk of their own (array-route-4, 89.9 ps), on
+  the regional roots (array-route-5, 73.4 ps), column boundary trees
+  (array-route-6, 97.3 ps, not kept), and the boundary registers of both
+  levels on branches of their own ("Plan: early boundary registers" in
+  doc/), built as the flow's default since commit 1573a30 and first run
+  clean in clean-6. A pair's hold skew lies 31.8 to 52.0 ps above its setup
+  skew at SS, from the derate on the clock path the two sides do not
+  share. Even a balance of each top leaf at one corner alone would leave up
+  to 31.3 ps at SS, on the leaves of column 3's launching registers, which
+  stand 80 to 150 um west of their tile gates; and the balance is made on
+  the placement estimate, which the routed layout moves by 20 to 45 ps. The
+  run record "Sixth clean sign-off run" gives the bound and what a fifth
+  attempt would need; none of it is built.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
@@ -165,7 +146,7 @@ exact bound.
 - The hold ECO's router stops with DRT-1231 where a kept wire meets a pin
   inside a router box that holds none of the pin's access points. The stage
   clears that net's wires and starts the router again, up to six sessions;
-  clean-4 and clean-5 needed two, both on the same pin. The cause inside
+  clean-4 and clean-5 needed two, both on the same pin; clean-6 needed one. The cause inside
   the router was not traced further.
 - The top's paths across a tile edge get 10 ps more hold margin in repair
   and the ECO, because the tile's writer view reads them up to 31 ps better
@@ -182,12 +163,12 @@ exact bound.
   values do not follow the input or clock slew, the reset checks hold only
   under their `set_max_delay -ignore_clock_latency` bound, shift mode has
   no view, and the scan ports that reach the tiles carry the tile writer
-  view's error of up to about 30 ps of hold. clean-5's `make signoff` wrote
-  the pairs and passed the read-back inside the run.
+  view's error of up to about 30 ps of hold. The `make signoff` of clean-5
+  and of clean-6 wrote the pairs and passed the read-back inside the run.
 - Idle power is measured on a gate-level run without delays, so glitch
   power is left out and full load is underestimated.
 - The scan shift passes through all 22 chains of the final netlists of
-  clean-5, as it did on clean-4, array-route-5 and tile-route-3. The run script
+  clean-6, as it did on clean-5, clean-4, array-route-5 and tile-route-3. The run script
   reports a stopped build step as a failure (run record "Scan shift on the
   final netlists").
 - The top's clock tree still balances its leaves with whole delay buffers
@@ -258,15 +239,16 @@ branch of their own, written to `build/fea_tile/$(TILE_BOUNDARY_TRIAL)`
 (`boundary_trial` unless set), with the variables listed in
 flow/fea_tile.mk.
 
-Options of the clock structure, off by default: `TILE_BOUNDARY_BRANCH=1`
+Options of the clock structure: `TILE_BOUNDARY_BRANCH=1` (the default)
 clocks the tile's input and output registers from a branch of their own,
-and `ARRAY_BOUNDARY_BRANCH=1` hangs the top's boundary registers of each
-clock region on a branch of their own from the regional root, balanced
-against the tile's (the plan "Plan: early boundary registers"). The
-development builds with both, and with `ARRAY_TILE_GATE_CELL=ICGx4_ASAP7_75t_SL`,
-are in the run record "Boundary branches at both levels". With the tile's
-branch, the tile's sign-off needs its 228 boundary registers listed under
-`[[timing.offset]]`, which signoff/fea_tile.toml does not hold yet.
+and `ARRAY_BOUNDARY_BRANCH=1` (the default) hangs the top's boundary
+registers of each clock region on a branch of their own from the regional
+root, balanced against the tile's (the plan "Plan: early boundary
+registers"); the tile gates are SLVT (`ARRAY_TILE_GATE_CELL`). With the
+tile's branch, signoff/fea_tile.toml lists its 228 boundary registers under
+`[[timing.offset]]`, since they lie about 100 ps ahead of the mean arrival
+by design. Both options at 0 build the structure of clean-5, whose tile
+then needs that list taken out of the configuration.
 
 ## Hand-off
 
@@ -307,7 +289,6 @@ The documents are reStructuredText in doc/: the Clevedon-FEA specification
 (the design, its floorplan, clocking, budgets and checks), the Interface
 document (ports, formats, machine function, ring messages, resets), the
 Integration notes, the Design review (faults found in the plan and while
-building, with the tests that cover them) and the plan of the next clock
-change, early boundary registers, which is built as options that are off
-by default. runs/ holds the table of runs
+building, with the tests that cover them) and the plan of the clock
+change to early boundary registers, which the flow builds by default. runs/ holds the table of runs
 and a record of each run that decided something.
