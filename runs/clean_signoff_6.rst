@@ -220,5 +220,22 @@ differed, as the top's router has before (README, known weaknesses).
 
 The block is not signed off: flat timing misses the boundary skew.
 ``runs/signoff.csv`` holds the figures that this run's two sign-off runs
-wrote. The release runs (``signoff run --release``) were not run on this
-build, so release 1.0 stays that of ``clean-4``.
+wrote.
+
+``signoff run --release`` then ran at both levels on the run's build, with
+the checkout moved to commit 13afb28, which adds this record and the run's
+``runs/signoff.csv`` and changes no flow, constraint or sign-off file, each
+with its own output folder::
+
+    signoff run signoff/fea_tile.toml --release -j 4 --out build/release/fea_tile
+    signoff run signoff/fea_array.toml --release -j 8 --out build/release/fea_array
+
+Both passed, and their record checks matched the figures in
+``runs/signoff.csv`` (20 of 20 for the tile, 21 of 21 for the top)::
+
+    SIGNOFF PASS fea_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fea_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars do not cover the project's own scripts, so the boundary
+skew stays open beside these passes, and release 1.0 stays that of
+``clean-4``.
