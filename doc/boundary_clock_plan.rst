@@ -173,6 +173,17 @@ sign-off run"). What is left:
   built.
 - The tile's side (SLVT gate and branch) and the top's stages do not
   scale alike from SS to FF.
+- A balance of each leaf on the extracted layout at both corners is built
+  as an ECO option, ``ARRAY_ECO_BOUNDARY`` (off by default;
+  ``flow/fea_array/boundary_eco.tcl`` and ``eco_skew.tcl``). On a
+  development run from the routed top of ``clean-6`` (``eco5-2``) it read
+  38.8 ps of boundary skew at SS and 52.3 ps at FF, with each leaf's bound
+  under 30 ps at both corners (27.3 ps at SS, 21.5 ps at FF), flat setup
+  +4.0 ps and hold +10.6 ps. Column 3's leaves stay 27 to 33 ps late at FF
+  while 13 to 18 ps late at SS: their clock path is mostly wire, whose delay
+  hardly changes between corners, and the regions 0 and 3 keep their gate
+  delay stage, without which those leaves would come later still (run
+  record "Boundary balance on the extracted wires").
 - A fifth attempt would need all of: column registers kept within a few
   tens of microns of their tile gates, the branch split at the column's
   gates rather than at the regional root, a tile branch of one level less,

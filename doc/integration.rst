@@ -357,7 +357,11 @@ expect the same. Since commit 1573a30 the flow clocks the boundary
 registers of both levels from branches of their own; its clean run
 ``clean-6`` reads 54.6 ps at SS and 55.0 ps at FF of boundary skew, with
 +15.6 ps of setup and +14.8 ps of hold, and is not a release (run record
-"Sixth clean sign-off run").
+"Sixth clean sign-off run"). A balance of each branch leaf on the extracted
+wires at both corners, an ECO option off by default
+(``ARRAY_ECO_BOUNDARY``), read 38.8 ps at SS and 52.3 ps at FF on a
+development run from the routed top of ``clean-6``, with flat setup
++4.0 ps (run record "Boundary balance on the extracted wires").
 
 Scan
 ----
@@ -637,7 +641,9 @@ Estimates and unchecked items
   Its setup and hold slack, +14.7 ps and +11.4 ps on ``clean-4``, hold the
   10 ps margin.
   The boundary branches of ``clean-6`` (commit 1573a30) bring it to
-  54.6 ps at SS, still above the bound.
+  54.6 ps at SS, still above the bound, and the ECO option
+  ``ARRAY_ECO_BOUNDARY`` to 38.8 ps at SS and 52.3 ps at FF on a
+  development run.
 - The block is not signed off, because of the boundary skew. ``clean-4``,
   ``make signoff`` from an empty build folder, gives SIGNOFF PASS at both
   levels and passes every other project script, the hand-off read-back

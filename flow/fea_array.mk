@@ -100,6 +100,27 @@ ARRAY_BRANCH_SETTINGS := ARRAY_BRANCH_ROOT ARRAY_BRANCH_LEAF ARRAY_BRANCH_GROUP 
 export ARRAY_BOUNDARY_BRANCH ARRAY_BRANCH_ROOT ARRAY_BRANCH_LEAF ARRAY_BRANCH_GROUP ARRAY_BRANCH_SPAN_UM ARRAY_BRANCH_MIDS ARRAY_BRANCH_DEPTH \
   ARRAY_BRANCH_TRIM_BUFFERS ARRAY_BRANCH_DELAY_CELL ARRAY_BRANCH_DELAY_STEP_PS \
   ARRAY_TILE_BOUNDARY_SS ARRAY_TILE_BOUNDARY_FF
+# The ECO balances the branches again on the extracted wires (boundary_eco.tcl, eco_skew.tcl): its
+# first pass brings each leaf into a window this far ahead of its tiles' boundary registers, which
+# the second pass then closes by threshold flavours alone; common stages ahead of a region's gates
+# and branch root are counted at ARRAY_ECO_COMMON_STEP_PS each.
+# ARRAY_ECO_BOUNDARY = 1 turns both passes on. It is off by default: its development run on the
+# routed layout of clean-6 (run record "Boundary balance on the extracted wires") read more boundary
+# skew than clean-6, and no clean run has built it.
+ARRAY_ECO_BOUNDARY := 0
+ARRAY_ECO_SKEW_WINDOW_SS_PS := 5
+ARRAY_ECO_SKEW_WINDOW_FF_PS := 3
+ARRAY_ECO_COMMON_STEP_PS := 25
+# Both passes judge a leaf by its distance from its tiles' boundary registers plus the derate's
+# share: ARRAY_ECO_DERATE_GAP of the tile side below the split, from the gap between hold and setup
+# skew of clean-6's pairs (run record "Sixth clean sign-off run"). Leaves whose sum stays over
+# ARRAY_ECO_SKEW_GOAL_PS are listed in the log.
+ARRAY_ECO_DERATE_GAP := 0.13
+ARRAY_ECO_SKEW_GOAL_PS := 25
+ARRAY_ECO_SKEW_SETTINGS := ARRAY_ECO_SKEW_WINDOW_SS_PS ARRAY_ECO_SKEW_WINDOW_FF_PS ARRAY_ECO_COMMON_STEP_PS \
+  ARRAY_ECO_DERATE_GAP ARRAY_ECO_SKEW_GOAL_PS ARRAY_BRANCH_DELAY_CELL CLOCK_ROOT_BUFFER
+export ARRAY_ECO_BOUNDARY ARRAY_ECO_SKEW_WINDOW_SS_PS ARRAY_ECO_SKEW_WINDOW_FF_PS ARRAY_ECO_COMMON_STEP_PS ARRAY_ECO_DERATE_GAP \
+  ARRAY_ECO_SKEW_GOAL_PS
 
 # power grid
 ARRAY_BUMP_PITCH_UM := 50.0
@@ -206,8 +227,10 @@ $(ARRAY_BUILD)/route/fea_array.spef: $(ARRAY_BUILD)/route/fea_array.odb flow/fea
 $(eval $(call content_stamp,$(ARRAY_BUILD)/eco/inputs.sha,\
   $(ARRAY_BUILD)/route/fea_array.odb $(ARRAY_BUILD)/route/fea_array.spef flow/fea_array/eco.tcl \
   flow/fea_array/eco_route.tcl \
-  flow/fea_array/corners.tcl flow/fea_array/clock_halves.tcl flow/fea_array/tile_edges.tcl $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER \
-  ARRAY_ECO_DRIVE_BUFFER ARRAY_ECO_ROUTE_ATTEMPTS))
+  flow/fea_array/corners.tcl flow/fea_array/clock_halves.tcl flow/fea_array/tile_edges.tcl $(ARRAY_SDC) $(TILE_COMMON) \
+  $(if $(filter 11,$(ARRAY_BOUNDARY_BRANCH)$(ARRAY_ECO_BOUNDARY)),flow/fea_array/boundary_eco.tcl $(ARRAY_TILE_BOUNDARY_SS) $(ARRAY_TILE_BOUNDARY_FF)),\
+  $(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER ARRAY_ECO_DRIVE_BUFFER ARRAY_ECO_ROUTE_ATTEMPTS ARRAY_BOUNDARY_BRANCH \
+  ARRAY_ECO_BOUNDARY $(if $(filter 11,$(ARRAY_BOUNDARY_BRANCH)$(ARRAY_ECO_BOUNDARY)),$(ARRAY_ECO_SKEW_SETTINGS))))
 # The edits end with global routing (eco/placed.odb, guides included); the router then runs in
 # sessions of its own. One that stops on DRT-1231, a pin without access point, is started again
 # with that pin listed in eco/access_pins.txt, whose net then loses its wires and is routed anew
@@ -237,9 +260,25 @@ $(ARRAY_BUILD)/eco/fea_array.odb: $(ARRAY_BUILD)/eco/inputs.sha
 $(ARRAY_BUILD)/eco/fea_array.spef: $(ARRAY_BUILD)/eco/fea_array.odb flow/fea_array/extract.tcl
 	$(call openroad,$(ARRAY_BUILD)/eco/extract.log,flow/fea_array/extract.tcl,$(array_env) EXTRACT_STAGE=eco)
 
+# second pass of the boundary balance: threshold flavours of the branch's clock cells, found on the
+# extracted wires at both corners and made by eco_setup.tcl; without branches or without
+# ARRAY_ECO_BOUNDARY the list is empty
+$(eval $(call content_stamp,$(ARRAY_BUILD)/eco_skew/inputs.sha,\
+  $(ARRAY_BUILD)/eco/fea_array.odb $(ARRAY_BUILD)/eco/fea_array.spef flow/fea_array/eco_skew.tcl \
+  flow/fea_array/corners.tcl $(ARRAY_SDC) $(TILE_COMMON) \
+  $(if $(filter 11,$(ARRAY_BOUNDARY_BRANCH)$(ARRAY_ECO_BOUNDARY)),$(ARRAY_TILE_BOUNDARY_SS) $(ARRAY_TILE_BOUNDARY_FF)),\
+  $(ARRAY_ROUTE_SETTINGS) ARRAY_BOUNDARY_BRANCH ARRAY_ECO_BOUNDARY \
+  $(if $(filter 11,$(ARRAY_BOUNDARY_BRANCH)$(ARRAY_ECO_BOUNDARY)),$(ARRAY_ECO_SKEW_SETTINGS))))
+$(ARRAY_BUILD)/eco_skew/clock_swaps.txt: $(ARRAY_BUILD)/eco_skew/inputs.sha
+ifeq ($(ARRAY_BOUNDARY_BRANCH)$(ARRAY_ECO_BOUNDARY),11)
+	$(call openroad,$(ARRAY_BUILD)/eco_skew/eco_skew.log,flow/fea_array/eco_skew.tcl,$(array_env))
+else
+	@mkdir -p $(ARRAY_BUILD)/eco_skew && : > $@
+endif
+
 $(eval $(call content_stamp,$(ARRAY_BUILD)/eco_setup/inputs.sha,\
-  $(ARRAY_BUILD)/eco/fea_array.odb $(ARRAY_BUILD)/eco/fea_array.spef flow/fea_array/eco_setup.tcl \
-  flow/fea_array/eco_setup_apply.tcl \
+  $(ARRAY_BUILD)/eco/fea_array.odb $(ARRAY_BUILD)/eco/fea_array.spef $(ARRAY_BUILD)/eco_skew/clock_swaps.txt \
+  flow/fea_array/eco_setup.tcl flow/fea_array/eco_setup_apply.tcl \
   flow/fea_array/corners.tcl $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER \
   ARRAY_SETUP_ECO_MARGIN_PS))
 $(ARRAY_BUILD)/eco_setup/fea_array.odb: $(ARRAY_BUILD)/eco_setup/inputs.sha

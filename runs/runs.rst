@@ -449,6 +449,26 @@ table.
      - 0
      - 0 after the ECO
      - 4,637 (the sign-off's cell area)
+   * - eco5-1
+     - a first version of the boundary ECO, not committed, on clean-6's routed top
+     - ``fea_array``
+     - ECO to final, flat timing (no sign-off)
+     - not kept
+     - not kept
+     - -48.3 flat at FF
+     - not run
+     - not kept
+     - not kept
+   * - eco5-2
+     - the commit that adds the record "Boundary balance on the extracted wires", ``ARRAY_ECO_BOUNDARY=1``, on clean-6's routed top
+     - ``fea_array``
+     - ECO to final, flat timing (no sign-off)
+     - +9.9 (setup ECO); +4.0 flat
+     - 0
+     - +17.7 (SS); +10.6 flat at FF
+     - not run
+     - 0 after the ECO
+     - not kept
 
 Records
 -------
@@ -492,3 +512,4 @@ Records
    tile_boundary_trial
    boundary_branches
    clean_signoff_6
+   boundary_eco

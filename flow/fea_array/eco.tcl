@@ -113,6 +113,12 @@ puts [format "eco: clk_tree halves at SS after %d removed and %d added buffers: 
 tee -file $timing -append {report_worst_slack -max -digits 1}
 tee -file $timing -append {report_worst_slack -min -digits 1}
 
+# boundary branches on the extracted wires, first pass (see boundary_eco.tcl)
+if {$::env(ARRAY_BOUNDARY_BRANCH) && $::env(ARRAY_ECO_BOUNDARY)} {
+  source flow/fea_array/boundary_eco.tcl
+  tee -file $timing -append {report_worst_slack -max -digits 1}
+  tee -file $timing -append {report_worst_slack -min -digits 1}
+}
 
 # slew and capacitance
 # The routed wires are longer than the global routing estimate: in array-route-3, 90 pins behind

@@ -34,6 +34,30 @@ read_spef $build/eco/fea_array.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# threshold flavours of the boundary branches' clock cells, found by eco_skew.tcl at both corners;
+# each keeps its footprint, so the extracted wires still hold
+set clock_swaps {}
+set file [open $build/eco_skew/clock_swaps.txt]
+while {[gets $file line] >= 0} {
+  lassign $line name before after
+  set inst [$block findInst [regsub {\[(\d+)\]$} $name {_\1}]]
+  if {$inst eq "NULL"} {
+    error "eco_setup: no clock cell $name"
+  }
+  if {[[$inst getMaster] getName] ne $before} {
+    error "eco_setup: $name is [[$inst getMaster] getName], not $before"
+  }
+  set master [[ord::get_db] findMaster $after]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+    error "eco_setup: $after is no master of the footprint of $before"
+  }
+  $inst swapMaster $master
+  lappend clock_swaps [list $name $before $after]
+}
+close $file
+puts "eco_setup: [llength $clock_swaps] clock cells change flavour for the boundary balance"
+
 set timing $out/timing.rpt
 tee -file $timing {report_worst_slack -max -digits 1}
 tee -file $timing -append {report_tns -digits 1}
@@ -67,7 +91,7 @@ repair_timing -setup -setup_margin $::env(ARRAY_SETUP_ECO_MARGIN_PS) -sequence v
 if {[dict size $masters] != [llength [$block getInsts]]} {
   error "eco_setup: repair added or removed cells"
 }
-set swaps {}
+set swaps $clock_swaps
 set dropped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

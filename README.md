@@ -95,7 +95,7 @@ from a report, a review or a failing test, written in its commit.
 | Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.348% (VDD) and 0.380% (VSS) at 15.16 mW; top 1.828% and 1.337% at 216.08 mW; 2.72% and 2.15% at 1.25 x virus power for both levels together | sign-off of clean-6, runs/ir_record.rst | 1573a30 |
 | Idle power | at most 15% of full load | 12.91% on the final netlists, from gate-level activity of the stream run (17.87 mW idle against 138.41 mW sustained, standard cells; the clock network 55.3% of idle cell power); 10.72% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-6 | 1573a30 |
 | Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-6 | 1573a30 |
-| Boundary skew | 30 ps at every tile boundary | 54.6 ps at SS and 55.0 ps at FF on every endpoint through the tile ports, fails (126.1 ps at SS on clean-5); four attempts missed it, and a balance of each top leaf at one corner alone would still leave 31.3 ps at SS (run record "Sixth clean sign-off run") | `make flat-timing` in clean-6 | 1573a30 |
+| Boundary skew | 30 ps at every tile boundary | 54.6 ps at SS and 55.0 ps at FF on every endpoint through the tile ports, fails (126.1 ps at SS on clean-5); five attempts missed it; the fifth, a balance of each top leaf on the extracted wires at both corners, read 38.8 ps at SS and 52.3 ps at FF on a development run and is off by default (run records "Sixth clean sign-off run" and "Boundary balance on the extracted wires") | `make flat-timing` in clean-6 | 1573a30 |
 
 The tile draws 15.16 mW and the top 216.08 mW at TT over the virus run's
 sustained window, by the sign-off's power check on the extracted final
@@ -119,8 +119,8 @@ exact bound.
 ## Open items and known weaknesses
 
 - Boundary skew. Flat timing of clean-6 reads 54.6 ps at SS and 55.0 ps
-  at FF against 30 ps (126.1 and 105.7 ps on clean-5). Four attempts missed
-  it: the tile gates on a trunk of their own (array-route-4, 89.9 ps), on
+  at FF against 30 ps (126.1 and 105.7 ps on clean-5). Five attempts missed
+  it, the first four: the tile gates on a trunk of their own (array-route-4, 89.9 ps), on
   the regional roots (array-route-5, 73.4 ps), column boundary trees
   (array-route-6, 97.3 ps, not kept), and the boundary registers of both
   levels on branches of their own ("Plan: early boundary registers" in
@@ -132,7 +132,18 @@ exact bound.
   stand 80 to 150 um west of their tile gates; and the balance is made on
   the placement estimate, which the routed layout moves by 20 to 45 ps. The
   run record "Sixth clean sign-off run" gives the bound and what a fifth
-  attempt would need; none of it is built.
+  attempt would need. Of that, the balance of each leaf on the extracted
+  wires at both corners is built as an ECO option (`ARRAY_ECO_BOUNDARY=1`,
+  off by default). On a development run from clean-6's routed top it
+  brought the skew at SS to 38.8 ps and each leaf's bound under 30 ps at
+  both corners, but left 52.3 ps at FF, since column 3's leaves are late
+  at FF where their clock path is mostly wire, and it cost the top's
+  output-port setup margin (+4.0 ps flat). No clean run has built it, so
+  the flow's default stays as in clean-6 (run record "Boundary balance on
+  the extracted wires"). With the option off, the ECO stage runs as at
+  commit 1573a30 and the new flavour stage writes an empty list, so clean-6
+  still stands for the flow's default. The column registers near their
+  gates and a split at the column's gates are not built.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
