@@ -226,7 +226,7 @@ $(ARRAY_BUILD)/route/fea_array.spef: $(ARRAY_BUILD)/route/fea_array.odb flow/fea
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/eco/inputs.sha,\
   $(ARRAY_BUILD)/route/fea_array.odb $(ARRAY_BUILD)/route/fea_array.spef flow/fea_array/eco.tcl \
-  flow/fea_array/eco_route.tcl \
+  flow/fea_array/eco_route.tcl flow/fea_array/eco_common.tcl \
   flow/fea_array/corners.tcl flow/fea_array/clock_halves.tcl flow/fea_array/tile_edges.tcl $(ARRAY_SDC) $(TILE_COMMON) \
   $(if $(filter 11,$(ARRAY_BOUNDARY_BRANCH)$(ARRAY_ECO_BOUNDARY)),flow/fea_array/boundary_eco.tcl $(ARRAY_TILE_BOUNDARY_SS) $(ARRAY_TILE_BOUNDARY_FF)),\
   $(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER ARRAY_ECO_DRIVE_BUFFER ARRAY_ECO_ROUTE_ATTEMPTS ARRAY_BOUNDARY_BRANCH \
@@ -264,7 +264,7 @@ $(ARRAY_BUILD)/eco/fea_array.spef: $(ARRAY_BUILD)/eco/fea_array.odb flow/fea_arr
 # extracted wires at both corners and made by eco_setup.tcl; without branches or without
 # ARRAY_ECO_BOUNDARY the list is empty
 $(eval $(call content_stamp,$(ARRAY_BUILD)/eco_skew/inputs.sha,\
-  $(ARRAY_BUILD)/eco/fea_array.odb $(ARRAY_BUILD)/eco/fea_array.spef flow/fea_array/eco_skew.tcl \
+  $(ARRAY_BUILD)/eco/fea_array.odb $(ARRAY_BUILD)/eco/fea_array.spef flow/fea_array/eco_skew.tcl flow/fea_array/eco_common.tcl \
   flow/fea_array/corners.tcl $(ARRAY_SDC) $(TILE_COMMON) \
   $(if $(filter 11,$(ARRAY_BOUNDARY_BRANCH)$(ARRAY_ECO_BOUNDARY)),$(ARRAY_TILE_BOUNDARY_SS) $(ARRAY_TILE_BOUNDARY_FF)),\
   $(ARRAY_ROUTE_SETTINGS) ARRAY_BOUNDARY_BRANCH ARRAY_ECO_BOUNDARY \
@@ -278,7 +278,7 @@ endif
 
 $(eval $(call content_stamp,$(ARRAY_BUILD)/eco_setup/inputs.sha,\
   $(ARRAY_BUILD)/eco/fea_array.odb $(ARRAY_BUILD)/eco/fea_array.spef $(ARRAY_BUILD)/eco_skew/clock_swaps.txt \
-  flow/fea_array/eco_setup.tcl flow/fea_array/eco_setup_apply.tcl \
+  flow/fea_array/eco_setup.tcl flow/fea_array/eco_setup_apply.tcl flow/fea_array/eco_common.tcl \
   flow/fea_array/corners.tcl $(ARRAY_SDC) $(TILE_COMMON),$(ARRAY_ROUTE_SETTINGS) ARRAY_ECO_END_ITER \
   ARRAY_SETUP_ECO_MARGIN_PS))
 $(ARRAY_BUILD)/eco_setup/fea_array.odb: $(ARRAY_BUILD)/eco_setup/inputs.sha

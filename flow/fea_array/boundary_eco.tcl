@@ -20,55 +20,19 @@
 # share those stages.
 #
 # Expects: block, dbu, the ss and ff corners with extracted wires, the constraints, propagated
-# clocks, and clock_touched, to which it adds every clock net whose pins change.
+# clocks, the procedures of eco_common.tcl, and clock_touched, to which it adds every clock net whose
+# pins change.
 
-proc be_arrival {pin corner} {
-  set found [sta::find_pin $pin]
-  if {$found eq "" || $found eq "NULL"} {
-    error "boundary eco: no pin $pin"
-  }
-  set arrivals [::clock_arrival::at_vertex [lindex [$found vertices] 0] rise]
-  if {![dict exists $arrivals clk $corner]} {
-    error "boundary eco: no clk arrival at $pin at $corner"
-  }
-  return [expr {[dict get $arrivals clk $corner] * 1e12}]
-}
 proc be_pin {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-proc be_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc be_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 proc be_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-proc be_file_latency {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {boundary_latency_ps ([0-9.]+)} $text -> value]} {
-    error "$file: no boundary_latency_ps line"
-  }
-  return $value
-}
 # mean clock arrival of the registers that a clock buffer drives, by corner
 proc be_sinks {inst} {
   set pins {}
-  foreach iterm [be_loads [[$inst findITerm Y] getNet]] {
+  foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
     set master [[$iterm getInst] getMaster]
     if {[$master isSequential] && ![string match ICG* [$master getName]]} {
       lappend pins [be_pin $iterm]
@@ -79,20 +43,12 @@ proc be_sinks {inst} {
   }
   return $pins
 }
-proc be_mean_arrival {pins} {
-  sta::worst_slack_cmd max
-  set means [dict create]
-  foreach corner {ss ff} {
-    dict set means $corner [be_mean [lmap pin $pins {be_arrival $pin $corner}]]
-  }
-  return $means
-}
 # A buffer leaves the tree: its loads join its input net, which is then routed again.
 proc be_remove_buffer {inst} {
   global clock_touched
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  foreach iterm [be_loads $output] {
+  foreach iterm [net_loads $output] {
     $iterm disconnect
     $iterm connect $input
   }
@@ -131,8 +87,8 @@ proc be_insert_buffer {pins cell name x y} {
   return $inst
 }
 
-set be_latency [dict create ss [be_file_latency $::env(ARRAY_TILE_BOUNDARY_SS)] \
-  ff [be_file_latency $::env(ARRAY_TILE_BOUNDARY_FF)]]
+set be_latency [dict create ss [tile_boundary_latency $::env(ARRAY_TILE_BOUNDARY_SS)] \
+  ff [tile_boundary_latency $::env(ARRAY_TILE_BOUNDARY_FF)]]
 set be_window [dict create ss $::env(ARRAY_ECO_SKEW_WINDOW_SS_PS) ff $::env(ARRAY_ECO_SKEW_WINDOW_FF_PS)]
 set be_delay_cell $::env(ARRAY_BRANCH_DELAY_CELL)
 set be_common_cell $::env(CLOCK_ROOT_BUFFER)
@@ -147,7 +103,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set iterm [$inst findITerm clk]
-  set gate [[be_driver [$iterm getNet]] getInst]
+  set gate [[net_driver [$iterm getNet]] getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} {
     error "boundary eco: [$inst getName]/clk is not driven by a clock gate"
   }
@@ -155,7 +111,7 @@ foreach inst [$block getInsts] {
   set net [[$gate findITerm CLK] getNet]
   set region ""
   while {1} {
-    set driver [be_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       error "boundary eco: no region root above [$inst getName]"
     }
@@ -180,7 +136,7 @@ proc be_tile_target {region} {
   foreach corner {ss ff} {
     set values {}
     dict for {tile entry} [dict get $be_regions $region tiles] {
-      lappend values [be_arrival $tile/clk $corner]
+      lappend values [clk_arrival_at $tile/clk $corner]
     }
     dict set target $corner [expr {[be_mean $values] + [dict get $be_latency $corner]}]
   }
@@ -196,12 +152,12 @@ foreach inst [$block getInsts] {
   set stages {}
   set net [[$inst findITerm A] getNet]
   while {1} {
-    set driver [be_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       error "boundary eco: [$inst getName] has no driver"
     }
     set up [$driver getInst]
-    if {![string match clk_edge_delay_* [$up getName]] || [llength [be_loads $net]] != 1} {
+    if {![string match clk_edge_delay_* [$up getName]] || [llength [net_loads $net]] != 1} {
       break
     }
     set stages [linsert $stages 0 $up]
@@ -218,8 +174,8 @@ proc be_stage_delays {leaf stages} {
   for {set index 0} {$index < [llength $stages]} {incr index} {
     set entry [dict create]
     foreach corner {ss ff} {
-      dict set entry $corner [expr {[be_arrival [lindex $pins [expr {$index + 1}]] $corner] - \
-        [be_arrival [lindex $pins $index] $corner]}]
+      dict set entry $corner [expr {[clk_arrival_at [lindex $pins [expr {$index + 1}]] $corner] - \
+        [clk_arrival_at [lindex $pins $index] $corner]}]
     }
     lappend delays $entry
   }
@@ -232,7 +188,7 @@ set be_data [dict create]
 dict for {leaf entry} $be_leaves {
   lassign $entry region stages
   set sinks [be_sinks [$block findInst $leaf]]
-  set arrival [be_mean_arrival $sinks]
+  set arrival [clk_mean_arrival $sinks]
   set delays [be_stage_delays $leaf $stages]
   foreach delay $delays {
     foreach corner {ss ff} {
@@ -320,9 +276,9 @@ dict for {region info} $be_regions {
     foreach corner {ss ff} {
       set values {}
       dict for {tile entry} $tiles {
-        lappend values [be_arrival [be_pin [[lindex $entry 0] findITerm CLK]] $corner]
+        lappend values [clk_arrival_at [be_pin [[lindex $entry 0] findITerm CLK]] $corner]
       }
-      dict set gate_delay $corner [expr {[be_mean $values] - [be_arrival [be_pin [$top_stage findITerm A]] $corner]}]
+      dict set gate_delay $corner [expr {[be_mean $values] - [clk_arrival_at [be_pin [$top_stage findITerm A]] $corner]}]
     }
   }
   set options [list [list keep $target]]
@@ -336,7 +292,7 @@ dict for {region info} $be_regions {
   # the split: where the branch root's clock path leaves the gates'
   set split [dict create]
   foreach corner {ss ff} {
-    dict set split $corner [be_arrival clk_edge_root_$region/A $corner]
+    dict set split $corner [clk_arrival_at clk_edge_root_$region/A $corner]
   }
   # Each option is judged by its worst leaf.
   set chosen ""
@@ -405,18 +361,18 @@ dict for {region info} $be_regions {
   if {$stages} {
     set root [$block findInst clk_edge_root_$region]
     set split [[$root findITerm A] getNet]
-    foreach iterm [be_loads $split] {
+    foreach iterm [net_loads $split] {
       set name [[$iterm getInst] getName]
       if {$name ne [$root getName] && ![string match ICG* [[[$iterm getInst] getMaster] getName]] &&
           ![string match clk_gate_delay_* $name]} {
         error "boundary eco: [be_pin $iterm] on the net ahead of [$root getName] is neither a gate nor a gate delay"
       }
     }
-    set driver [be_driver $split]
+    set driver [net_driver $split]
     lassign [$driver getAvgXY] found x y
     for {set stage 1} {$stage <= $stages} {incr stage} {
       incr be_common
-      set pins [lmap iterm [be_loads [[$root findITerm A] getNet]] {be_pin $iterm}]
+      set pins [lmap iterm [net_loads [[$root findITerm A] getNet]] {be_pin $iterm}]
       be_insert_buffer $pins $be_common_cell clk_edge_eco_common_${region}_$stage \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
     }

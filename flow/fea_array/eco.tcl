@@ -12,13 +12,10 @@ foreach pattern $::env(DONT_USE) {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source flow/fea_array/eco_common.tcl
 # An instance name that ends in a bit index, as the scan port buffers have, is read back from
 # SPEF as a bus bit and its parasitics are lost, so the index is spelt out.
-foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\[(\d+)\]$} [$inst getName] -> base index]} {
-    $inst rename ${base}_$index
-  }
-}
+spell_out_bit_indices $block
 
 # extracted wires of the routed layout, one rule set for both corners
 # Extraction runs in a session of its own, since it rewrites the wires that the router then reads.

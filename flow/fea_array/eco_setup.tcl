@@ -17,14 +17,9 @@ foreach pattern $::env(DONT_USE) {
 }
 set block [ord::get_db_block]
 
+source flow/fea_array/eco_common.tcl
 # Names that end in a bit index are spelt out, as extraction did, so that the SPEF reads back.
-set renamed [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\[(\d+)\]$} [$inst getName] -> base index]} {
-    dict set renamed ${base}_$index [$inst getName]
-    $inst rename ${base}_$index
-  }
-}
+set renamed [spell_out_bit_indices $block]
 
 # extracted wires of the layout after the hold ECO
 read_spef $build/eco/fea_array.spef
@@ -37,25 +32,7 @@ set_propagated_clock [all_clocks]
 
 # threshold flavours of the boundary branches' clock cells, found by eco_skew.tcl at both corners;
 # each keeps its footprint, so the extracted wires still hold
-set clock_swaps {}
-set file [open $build/eco_skew/clock_swaps.txt]
-while {[gets $file line] >= 0} {
-  lassign $line name before after
-  set inst [$block findInst [regsub {\[(\d+)\]$} $name {_\1}]]
-  if {$inst eq "NULL"} {
-    error "eco_setup: no clock cell $name"
-  }
-  if {[[$inst getMaster] getName] ne $before} {
-    error "eco_setup: $name is [[$inst getMaster] getName], not $before"
-  }
-  set master [[ord::get_db] findMaster $after]
-  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
-    error "eco_setup: $after is no master of the footprint of $before"
-  }
-  $inst swapMaster $master
-  lappend clock_swaps [list $name $before $after]
-}
-close $file
+set clock_swaps [apply_swaps $block $build/eco_skew/clock_swaps.txt eco_setup]
 puts "eco_setup: [llength $clock_swaps] clock cells change flavour for the boundary balance"
 
 set timing $out/timing.rpt

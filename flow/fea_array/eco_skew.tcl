@@ -15,14 +15,9 @@ read_db $build/eco/fea_array.odb
 source flow/fea_array/corners.tcl
 set block [ord::get_db_block]
 
+source flow/fea_array/eco_common.tcl
 # Names that end in a bit index are spelt out, as extraction did, so that the SPEF reads back.
-set renamed [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\[(\d+)\]$} [$inst getName] -> base index]} {
-    dict set renamed ${base}_$index [$inst getName]
-    $inst rename ${base}_$index
-  }
-}
+set renamed [spell_out_bit_indices $block]
 foreach corner {ss ff} {
   read_spef -corner $corner $build/eco/fea_array.spef
 }
@@ -30,45 +25,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-proc es_arrival {pin corner} {
-  set found [sta::find_pin $pin]
-  if {$found eq "" || $found eq "NULL"} {
-    error "eco skew: no pin $pin"
-  }
-  set arrivals [::clock_arrival::at_vertex [lindex [$found vertices] 0] rise]
-  if {![dict exists $arrivals clk $corner]} {
-    error "eco skew: no clk arrival at $pin at $corner"
-  }
-  return [expr {[dict get $arrivals clk $corner] * 1e12}]
-}
-proc es_mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-proc es_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc es_file_latency {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {boundary_latency_ps ([0-9.]+)} $text -> value]} {
-    error "$file: no boundary_latency_ps line"
-  }
-  return $value
-}
-proc es_means {pins} {
-  sta::worst_slack_cmd max
-  set means [dict create]
-  foreach corner {ss ff} {
-    dict set means $corner [es_mean [lmap pin $pins {es_arrival $pin $corner}]]
-  }
-  return $means
-}
 # the same cell in another threshold flavour, or NULL
 proc es_flavour {master vt} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem]} {
@@ -81,8 +37,8 @@ proc es_flavour {master vt} {
   return $other
 }
 set flavours {SL L R}
-set latency [dict create ss [es_file_latency $::env(ARRAY_TILE_BOUNDARY_SS)] \
-  ff [es_file_latency $::env(ARRAY_TILE_BOUNDARY_FF)]]
+set latency [dict create ss [tile_boundary_latency $::env(ARRAY_TILE_BOUNDARY_SS)] \
+  ff [tile_boundary_latency $::env(ARRAY_TILE_BOUNDARY_FF)]]
 set swaps [dict create]
 proc es_swap {inst master} {
   global swaps
@@ -100,10 +56,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fea_tile"} {
     continue
   }
-  set gate [[es_driver [[$inst findITerm clk] getNet]] getInst]
+  set gate [[net_driver [[$inst findITerm clk] getNet]] getInst]
   set net [[$gate findITerm CLK] getNet]
   while {1} {
-    set driver [es_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       error "eco skew: no region above [$inst getName]"
     }
@@ -135,7 +91,7 @@ dict for {region tiles} $regions {
     foreach entry $tiles {
       set one [dict create]
       foreach corner {ss ff} {
-        dict set one $corner [es_arrival [lindex $entry 0]/clk $corner]
+        dict set one $corner [clk_arrival_at [lindex $entry 0]/clk $corner]
       }
       lappend values $one
     }
@@ -181,7 +137,7 @@ dict for {region tiles} $regions {
   set allowance [dict create]
   foreach corner {ss ff} {
     dict set allowance $corner [expr {$::env(ARRAY_ECO_DERATE_GAP) * \
-      ([dict get $target $corner] - [es_arrival clk_edge_root_$region/A $corner])}]
+      ([dict get $target $corner] - [clk_arrival_at clk_edge_root_$region/A $corner])}]
   }
   dict set allowances $region $allowance
   say [format "region %s: tiles %s and %s %.1f ps apart before and %.1f after, %s; boundary registers at %.1f ps at SS and\
@@ -206,7 +162,7 @@ foreach inst [$block getInsts] {
   set stages {}
   set net [[$inst findITerm A] getNet]
   while {1} {
-    set driver [es_driver $net]
+    set driver [net_driver $net]
     set up [$driver getInst]
     if {![regexp {^clk_edge_(eco_)?delay_} [$up getName]] || [llength [$net getITerms]] != 2} {
       break
@@ -214,7 +170,7 @@ foreach inst [$block getInsts] {
     lappend stages $up
     set net [[$up findITerm A] getNet]
   }
-  set base [es_means $pins]
+  set base [clk_mean_arrival $pins]
   # a leaf's distance from its tiles' boundary registers plus the derate's share, at the worse corner
   proc miss {means target allowance} {
     set worst 0.0
@@ -236,7 +192,7 @@ foreach inst [$block getInsts] {
         continue
       }
       $cell swapMaster $master
-      set means [es_means $pins]
+      set means [clk_mean_arrival $pins]
       $cell swapMaster $original
       dict set found $vt [list $master [dict create ss [expr {[dict get $means ss] - [dict get $base ss]}] \
         ff [expr {[dict get $means ff] - [dict get $base ff]}]]]
@@ -291,7 +247,7 @@ foreach inst [$block getInsts] {
       es_swap $stage $master
     }
   }
-  set after [es_means $pins]
+  set after [clk_mean_arrival $pins]
   dict lappend totals before [miss $base $target $allowance]
   dict lappend totals after [miss $after $target $allowance]
   say [format "%s: %d stages, %+.1f ps at SS and %+.1f ps at FF from its tiles' boundary registers before, %+.1f and\
