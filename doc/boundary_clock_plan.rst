@@ -176,7 +176,8 @@ sign-off run"). What is left:
 - A balance of each leaf on the extracted layout at both corners is built
   as an ECO option, ``ARRAY_ECO_BOUNDARY`` (off by default;
   ``flow/fea_array/boundary_eco.tcl`` and ``eco_skew.tcl``). On a
-  development run from the routed top of ``clean-6`` (``eco5-2``) it read
+  development run from the routed top of ``clean-6`` (``eco5-2``, commit
+  8c75224) it read
   38.8 ps of boundary skew at SS and 52.3 ps at FF, with each leaf's bound
   under 30 ps at both corners (27.3 ps at SS, 21.5 ps at FF), flat setup
   +4.0 ps and hold +10.6 ps. Column 3's leaves stay 27 to 33 ps late at FF

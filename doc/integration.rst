@@ -360,7 +360,8 @@ registers of both levels from branches of their own; its clean run
 "Sixth clean sign-off run"). A balance of each branch leaf on the extracted
 wires at both corners, an ECO option off by default
 (``ARRAY_ECO_BOUNDARY``), read 38.8 ps at SS and 52.3 ps at FF on a
-development run from the routed top of ``clean-6``, with flat setup
+development run from the routed top of ``clean-6`` (``eco5-2``, commit
+8c75224), with flat setup
 +4.0 ps (run record "Boundary balance on the extracted wires").
 
 Scan
@@ -642,8 +643,8 @@ Estimates and unchecked items
   10 ps margin.
   The boundary branches of ``clean-6`` (commit 1573a30) bring it to
   54.6 ps at SS, still above the bound, and the ECO option
-  ``ARRAY_ECO_BOUNDARY`` to 38.8 ps at SS and 52.3 ps at FF on a
-  development run.
+  ``ARRAY_ECO_BOUNDARY`` to 38.8 ps at SS and 52.3 ps at FF on the
+  development run ``eco5-2`` (commit 8c75224).
 - The block is not signed off, because of the boundary skew. ``clean-4``,
   ``make signoff`` from an empty build folder, gives SIGNOFF PASS at both
   levels and passes every other project script, the hand-off read-back

@@ -9,13 +9,20 @@ three parts (column registers kept near their tile gates, a branch split at
 the column's gates, a tile branch of one level less) change placement and
 the clock structure of both levels and are not built.
 
-They ran in a scratch clone at ``/var/cache/clevedon-fea/eco5`` with
-``THREADS=8`` and ``ARRAY_ECO_BOUNDARY=1``, on a copy of the routed top of
-``clean-6`` (commit 1573a30; synthesis to detailed routing, and the tile,
-copied unchanged, whose stage inputs they match). Every stage from the ECO
-on ran: ``make array-handoff`` and then ``make flat-timing``. They are
-development runs. The option stays off in the flow, so that the flow still
-builds what ``clean-6`` built.
+They ran in a scratch clone at ``/var/cache/clevedon-fea/eco5``, on a copy
+of the routed top of ``clean-6`` (commit 1573a30; synthesis to detailed
+routing, and the tile, copied unchanged, whose stage inputs they match).
+Every stage from the ECO on ran::
+
+    make array-handoff THREADS=8 ARRAY_ECO_BOUNDARY=1
+    make flat-timing THREADS=8 ARRAY_ECO_BOUNDARY=1
+
+``eco5-1`` ran a first version of the two scripts that was never committed;
+``eco5-2`` ran the scripts of commit 8c75224. ``eco5-3`` then built the same
+database with the option off (``make build/fea_array/eco_setup/fea_array.odb
+THREADS=8``) to check the default. They are development runs. The option
+stays off in the flow, so that the flow still builds what ``clean-6``
+built.
 
 What the ECO does
 -----------------
@@ -80,6 +87,33 @@ modes (``make flat-timing``). ``clean-6`` is the run this one started from.
      - 199
      - 193
 
+Excerpt of ``make flat-timing`` for ``eco5-2`` (``build/analysis/flat_timing.rpt``)::
+
+    worst setup path, func SS: 4.0 ps, u_feature_buffer.lane_select[10]$_SDFFE_PN0P_ to feat_data[203] (output port clocked by clk)
+    worst hold path, func FF: 10.6 ps, tile_prog_word[479]$_DFFE_PP_ to tile_prog_word[494]$_DFFE_PP_
+    FIGURE flat_setup_slack_ps 4.0
+    FIGURE flat_hold_slack_ps 10.6
+    FIGURE flat_boundary_skew_ps 52.3
+    FAIL: func SS: boundary skew 38.8 ps above 30 ps
+    FAIL: func FF: boundary skew 52.3 ps above 30 ps
+    FAIL: shift SS: boundary skew 38.8 ps above 30 ps
+    FAIL: shift FF: boundary skew 52.3 ps above 30 ps
+
+and of the second pass (``build/fea_array/eco_skew/eco_skew.rpt``)::
+
+    region 0: tiles u_tile_0 and u_tile_4 7.1 ps apart before and 4.8 after, ICGx4_ASAP7_75t_L
+    region 3: tiles u_tile_3 and u_tile_7 8.6 ps apart before and 5.7 after, ICGx4_ASAP7_75t_L
+    leaves' distance from their tiles' boundary registers plus the derate's share, worse corner, before:
+      median 22.9 ps, largest 45.2 ps
+    leaves' distance from their tiles' boundary registers plus the derate's share, worse corner, after:
+      median 19.5 ps, largest 45.2 ps
+
+.. figure:: images/fea_array_floorplan_eco5_2.png
+
+   Final layout of ``eco5-2``: the boundary branch buffers (orange) and the
+   other clock tree buffers (blue); column 3's launching registers lie
+   between P3/P7 and F0, west of the tile gates of tiles 3 and 7.
+
 Neither region 0 nor region 3 could give up its gate delay stage: without
 it, the first pass's estimate left leaves 45.5 and 86.4 ps outside their
 window, against 27.4 and 47.8 ps with it (``eco5-2``'s ECO log).
@@ -101,7 +135,7 @@ from the region trees missed hold by up to 48.3 ps at FF (the ECO's hold
 repair had read the edited nets without wires), and the boundary skew rose
 to 74.5 ps at FF.
 
-``eco5-2`` (the committed version): a leaf keeps its first stage, so the
+``eco5-2`` (commit 8c75224): a leaf keeps its first stage, so the
 middle buffers' nets keep their wires. At SS the
 boundary skew fell from 54.6 to 38.8 ps, and the best balance of each
 leaf, the bound that the run record "Sixth clean sign-off run" gave, from
@@ -140,6 +174,16 @@ structure allows:
   direction: removing a stage takes about 19 ps at SS and 12 ps at FF, and
   a slower flavour adds more at SS than at FF.
 
+``eco5-3`` (option off, commit 8c75224's flow on the same routed top): the
+ECO placed 346 hold buffers ahead of 323 endpoints, the flavour stage wrote
+an empty list, and the setup ECO found the same 39 swaps with the same
+slack (+15.6 ps at SS after it, +17.3 ps hold) as ``clean-6``. The same
+database then served to run the scripts of commit 34b5df1 by hand, which
+share their procedures in ``eco_common.tcl``: the setup ECO wrote the same
+swap list, the first pass made the same changes as in ``eco5-2`` (66 stages
+removed, 2 added), and the flavour stage's 146 swaps were made by
+``eco_setup.tcl``.
+
 So the ECO is kept as an option (``ARRAY_ECO_BOUNDARY``, off by default):
 it lowers the skew at SS, leaves FF where it was, and costs the port
 budgets' setup margin. The parts of the fifth attempt that it does not
@@ -148,5 +192,6 @@ registers near their tile gates, or a branch split at the column's gates),
 which would let the gate delay stage go, and a top-side clock path whose
 delay is mostly cells, so that it scales from SS to FF as the tile's does.
 
-Files kept: the ECO and flat timing logs of both runs in the scratch clone
-(``eco5/run1`` and ``eco5/repo/build``); they are not committed.
+Files kept: the ECO and flat timing logs and reports of ``eco5-1`` and
+``eco5-2`` in the scratch clone (``eco5/run1``, ``eco5/run2``); they are
+not committed.

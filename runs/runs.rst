@@ -460,7 +460,7 @@ table.
      - not kept
      - not kept
    * - eco5-2
-     - the commit that adds the record "Boundary balance on the extracted wires", ``ARRAY_ECO_BOUNDARY=1``, on clean-6's routed top
+     - 8c75224, ``ARRAY_ECO_BOUNDARY=1``, on clean-6's routed top
      - ``fea_array``
      - ECO to final, flat timing (no sign-off)
      - +9.9 (setup ECO); +4.0 flat
@@ -468,6 +468,16 @@ table.
      - +17.7 (SS); +10.6 flat at FF
      - not run
      - 0 after the ECO
+     - not kept
+   * - eco5-3
+     - 8c75224, option off, on clean-6's routed top
+     - ``fea_array``
+     - ECO and setup ECO (no sign-off)
+     - +15.6 (setup ECO)
+     - 0
+     - +17.3 (SS)
+     - not run
+     - not kept
      - not kept
 
 Records

@@ -95,7 +95,7 @@ from a report, a review or a failing test, written in its commit.
 | Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.348% (VDD) and 0.380% (VSS) at 15.16 mW; top 1.828% and 1.337% at 216.08 mW; 2.72% and 2.15% at 1.25 x virus power for both levels together | sign-off of clean-6, runs/ir_record.rst | 1573a30 |
 | Idle power | at most 15% of full load | 12.91% on the final netlists, from gate-level activity of the stream run (17.87 mW idle against 138.41 mW sustained, standard cells; the clock network 55.3% of idle cell power); 10.72% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-6 | 1573a30 |
 | Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-6 | 1573a30 |
-| Boundary skew | 30 ps at every tile boundary | 54.6 ps at SS and 55.0 ps at FF on every endpoint through the tile ports, fails (126.1 ps at SS on clean-5); five attempts missed it; the fifth, a balance of each top leaf on the extracted wires at both corners, read 38.8 ps at SS and 52.3 ps at FF on a development run and is off by default (run records "Sixth clean sign-off run" and "Boundary balance on the extracted wires") | `make flat-timing` in clean-6 | 1573a30 |
+| Boundary skew | 30 ps at every tile boundary | 54.6 ps at SS and 55.0 ps at FF on every endpoint through the tile ports, fails (126.1 ps at SS on clean-5); five attempts missed it; the fifth, a balance of each top leaf on the extracted wires at both corners, read 38.8 ps at SS and 52.3 ps at FF on development run eco5-2 (commit 8c75224) and is off by default (run records "Sixth clean sign-off run" and "Boundary balance on the extracted wires") | `make flat-timing` in clean-6 | 1573a30 |
 
 The tile draws 15.16 mW and the top 216.08 mW at TT over the virus run's
 sustained window, by the sign-off's power check on the extracted final
@@ -134,7 +134,8 @@ exact bound.
   run record "Sixth clean sign-off run" gives the bound and what a fifth
   attempt would need. Of that, the balance of each leaf on the extracted
   wires at both corners is built as an ECO option (`ARRAY_ECO_BOUNDARY=1`,
-  off by default). On a development run from clean-6's routed top it
+  off by default). On development run eco5-2 (commit 8c75224, from
+  clean-6's routed top) it
   brought the skew at SS to 38.8 ps and each leaf's bound under 30 ps at
   both corners, but left 52.3 ps at FF, since column 3's leaves are late
   at FF where their clock path is mostly wire, and it cost the top's
