@@ -210,8 +210,7 @@ The power-up sequence is as follows.
    clock.
 3. Release both resets, in either order.
 4. Write every query program that will be used over the ring, as the
-   Interface document gives it in section Configuration ring. The program
-   memory is undefined after power-up and is kept through both resets.
+   Interface document gives it in section Configuration ring.
 5. Offer beats once ``hit_ready`` is high.
 
 A query is ``M`` = 10 words for each of the eight tiles, 80 write messages of
@@ -246,9 +245,10 @@ The first access after each reset is served:
   in that cycle is taken. The first document loads its program, so its start
   beat reaches the machines' state at edge 19 to 21 after acceptance, as at
   a query switch.
-- After ``ring_rst_n`` rises, the node takes words from the third
-  ``ring_clk`` edge and drops those sampled at the first two. A message whose
-  first word is sampled at the third edge follows idle cycles and is served.
+- After ``ring_rst_n`` rises, a message whose first word is sampled at the
+  third ``ring_clk`` edge, counted the same way, follows idle cycles and is
+  served. The Interface document, section Resets, gives the edges at which
+  the node drops words.
 
 Bench runs ``+test=core_reset`` and ``+test=ring_reset`` assert each reset
 alone in mid-traffic and offer a beat or a ring message in the first cycle
@@ -321,12 +321,14 @@ are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
      -
 
 The inside share is the period less the outside delay and the setup
-uncertainty. Every output is driven by a register. The worst hold slack at
-an output is +22.1 ps at FF (``feat_data[202]``), and at an input +11.4 ps
-at FF (``feat_ready`` to ``u_feature_buffer.out_select[2]``), both in the
-top's sign-off of ``clean-4``. The only timing
-exceptions are the reset inputs and the ``clk`` to ``ring_clk`` crossings,
-each bounded to one core period with no hold check.
+uncertainty. Every output except the feature port is driven by a register.
+The feature outputs come from a three-entry multiplexer of registers under
+registered selects. The worst hold slack at an output is +22.1 ps at FF
+(``feat_data[202]``), and at an input +11.4 ps at FF (``feat_ready`` to
+``u_feature_buffer.out_select[2]``), both in the top's sign-off of
+``clean-4``. The only timing exceptions are the reset inputs and the
+``clk`` to ``ring_clk`` crossings, each bounded to one core period with no
+hold check.
 
 ``hit_ready`` is a register, but its next value depends on the beat offered
 in the same cycle. The input stage compares the query id ``hit_data[99:96]``

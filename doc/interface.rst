@@ -276,7 +276,7 @@ Program memory
 The program memory holds 16 queries of ``M`` machines for each of the eight
 tiles. The word for tile ``t``, query ``q`` and machine ``m`` lies at address
 ``{q, m}`` of tile ``t``'s program SRAM. Its contents are undefined after
-power-up and are kept through both resets.
+power-up and after scan shift, and are kept through both resets.
 
 At the start beat of every document, the array compares the beat's query id
 with the loaded query. If they differ, or no query is loaded, or the loaded
@@ -284,8 +284,7 @@ query is stale, the array loads the program: it reads words ``{q, 0}`` to
 ``{q, M-1}`` of every tile into the machines' configuration words, and the
 start beat waits in the input register until the load is complete. A
 program write that the ring delivers to any word of the loaded query marks
-it stale, so the next document of that query loads again. After a core
-reset no query is loaded.
+that query stale. After a core reset no query is loaded.
 
 Throughput and latency
 ----------------------
@@ -302,8 +301,9 @@ program, and a start beat that arrives while a document is open, which
 waits one cycle behind the empty end beat issued ahead of it (edge 8, or by
 edge ``M`` + 11 if it also loads a program). Such a start beat is a fault of
 the decoder's stream. If it also carries the end marker, it waits in the
-input register until a second shadow bank is free, about ``M`` cycles, so
-the 9-cycle target holds only for well-formed streams.
+input register until a second shadow bank is free, and leaves it at edge
+``M`` + 4 at the earliest if it also loads a program, so the 9-cycle target
+holds only for well-formed streams.
 
 At a query switch, the start beat that loads a program is accepted at edge 0,
 ``hit_ready`` is low from the next cycle, and the beat is held in the input
@@ -314,9 +314,10 @@ issued at edge -2 or earlier, at edge ``M`` + 3 when it was issued at edge
 -1, and at edge ``M`` + 4 when the start beat cuts an open document. Only
 that beat waits. A pending drain does not delay a load.
 
-When ``feat_ready`` stays low, the feature buffer fills (128 words, twelve
-documents of ``M`` = 10 words), drains stop, and ``hit_ready`` falls once a further
-document end could not find a free shadow bank. No beat and no feature word
+When ``feat_ready`` stays low, the feature buffer and its three output
+entries fill (thirteen documents of ``M`` = 10 words), drains stop, and
+``hit_ready`` falls once a further document end could not find a free shadow
+bank, so an empty array takes 15 document ends. No beat and no feature word
 is lost or reordered.
 
 Protocol clean-up
@@ -329,7 +330,8 @@ Protocol clean-up
      - Outcome
    * - Beat without start marker while no document is open (after an end
        or after a core reset)
-     - Accepted and discarded
+     - Accepted and discarded before the input register, so it is never
+       issued
    * - Start beat while a document is open
      - The open document is ended as if its last beat had carried the end
        marker: an empty end beat is issued ahead of the start beat, and the
@@ -355,7 +357,8 @@ is exactly seven words:
    * - 0
      - Header: hop count ``[15:12]``, command ``[11:8]``, ``[7:0]`` reserved
    * - 1
-     - Address: ``[10:8]`` tile, ``[7:4]`` query, ``[3:0]`` machine
+     - Address: ``[10:8]`` tile, ``[7:4]`` query, ``[3:0]`` machine,
+       ``[15:11]`` ignored
    * - 2 to 5
      - Data ``[15:0]``, ``[31:16]``, ``[47:32]``, ``[63:48]``
    * - 6
@@ -365,7 +368,8 @@ Every node decrements the hop count of every header that passes through it
 (modulo 16). The node that receives a header with hop count 0 is addressed,
 answers in the status word, and lets the message travel on to return to its
 sender. Words other than the header, the status word and the data words of a
-read answered done pass unchanged.
+read answered done pass unchanged. The reserved bits of the header and of
+the status word pass unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -399,21 +403,23 @@ read answered done pass unchanged.
 
 A write answered done will be written into the program memory, even if the
 core is reset before it is written: the node holds the request until the
-core has written it, and issues it again after a core reset. A write waits
-while a program load uses the same SRAM, for at most ``M`` core cycles.
+core has written it, and issues it again after a core reset.
 
 A read is answered busy while the node fetches the word. The sender repeats
-the message, and once the word has arrived in the ring domain a read of the
-same address is answered done with the word in its data words. A read of
+the message, and a read of the same address that arrives once the word is in
+the ring domain is answered done with the word in its data words. A read of
 another address discards a fetched word. A write or read that arrives while
 the node still has a request in flight is answered busy.
 
 A write answered done lands in the program memory within 4 ``ring_clk``
 cycles after the status word leaves the node, plus the wait for a load in
-progress. A start beat accepted before it lands keeps the old program, so a
-sender that needs the new word in the next document waits that long before
-the document starts. After a core reset, a write held in the node is issued
-again, so the same word can be written twice.
+progress. A start beat that does not load keeps the program it finds, so
+one accepted before the write lands keeps the old word. A start beat that
+loads reads the program when its load starts, up to two cycles after its
+acceptance, and gets every write that has landed by then. A sender that
+needs the new word in the next document therefore waits for the write to
+land before the document starts. After a core reset, a write held in the
+node is issued again, so the same word can be written twice.
 
 A read answered done uses up the fetched word, so the next read of that
 address fetches it again. The sender must repeat a read answered busy before
@@ -423,8 +429,13 @@ Data words 2 to 5 of a read or status message that returns
 unanswered may have been overwritten and are not valid.
 
 The answer is chosen in this order: malformed, then done for a status or a
-served read, then core in reset, then busy. A status message ignores its
-address word. Its data words are:
+served read, then core in reset, then busy. A read is served only if its
+word was held and the core out of reset when its address word arrived. A
+read that is not served, but finds its word held and the core out of reset
+at its status word, is answered busy and has no effect, so the word is kept
+for the next repeat.
+
+A status message ignores its address word. Its data words are:
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +444,9 @@ address word. Its data words are:
      - Contents
    * - 2
      - ``[0]`` core in reset, ``[1]`` write in flight, ``[2]`` read in
-       flight, ``[3]`` read word held, other bits 0
+       flight, ``[3]`` read word held, other bits 0. Bits ``[1]`` and
+       ``[2]`` show the request held in the node, which a ring reset
+       clears.
    * - 3
      - ``M``
    * - 4
@@ -446,7 +459,8 @@ A longer message is served as if it ended at the seventh word, and the words
 after it pass unchanged until the next idle cycle.
 
 The ring is used only in functional mode, with the ``ring_clk`` period more
-than four ``clk`` periods. After scan shift both domains must be reset.
+than four ``clk`` periods. ``ring_clk`` may stop between messages while
+neither reset is asserted. After scan shift both domains must be reset.
 
 Resets
 ------
@@ -476,14 +490,15 @@ Resets
        finished that request. The core domain goes on unchanged.
 
 Each reset is synchronized before it acts, so a domain leaves reset a few
-edges after its pin rises. The core raises ``hit_ready`` at the fifth edge
-of ``clk`` after ``rst_n`` rises. The ring node takes words from the third
-edge of ``ring_clk`` after ``ring_rst_n`` rises, and drops words sampled at
-the first two. The first access after each reset ends is served: a beat
-offered in the first cycle in which ``hit_ready`` is high after a core
-reset, and a message whose first word is sampled at the third ``ring_clk``
-edge after the ring reset pin rises (it follows idle cycles, so it is taken
-as a message).
+edges after its pin rises. Edges are counted from the first that samples the
+pin at its new level. The core raises ``hit_ready`` at the fifth edge of
+``clk`` after ``rst_n`` rises. The ring node drops words sampled from the
+third edge of ``ring_clk`` after ``ring_rst_n`` falls to the second edge
+after it rises, and takes words from the third edge after it rises. The
+first access after each reset ends is served: a beat offered in the first
+cycle in which ``hit_ready`` is high after a core reset, and a message whose
+first word is sampled at the third ``ring_clk`` edge after the ring reset pin
+rises (it follows idle cycles, so it is taken as a message).
 
 Where requests meet
 -------------------
@@ -494,11 +509,13 @@ Where requests meet
    * - Requests
      - Outcome
    * - Ring write and program load on one program SRAM
-     - The load goes first. The write follows when the load ends, and marks
-       the query stale if it is the loaded one.
+     - The load goes first from its start. The write follows when the load
+       ends, at most ``M`` core cycles later, and marks the query stale if it
+       is the loaded one.
    * - Ring write to the loaded query, during a document of that query
      - The open document keeps the program it loaded. The next start beat
-       of that query, issued after the write, loads the program again.
+       of that query, accepted after the write lands, loads the program
+       again.
    * - Ring read and program load
      - The load goes first.
    * - Drain write and feature read on one SRAM pair

@@ -120,8 +120,8 @@ Units
      - Column drain registers and the 512-bit collector
    * - ``fea_feature_buffer``
      - top
-     - Two ping-pong pairs of feature SRAM wrappers, tag FIFO, output
-       register and a two-entry skid for ``feat_ready``
+     - Two ping-pong pairs of feature SRAM wrappers, tag FIFO, three output
+       entries and the output multiplexer
    * - ``fea_ring``
      - top
      - Ring node, holding register and read word on ``ring_clk``, request
@@ -384,10 +384,11 @@ reloads ``M`` words inside the two spare edges. The targets hold within a
 query.
 
 After a core reset no query is loaded, so the first document loads its
-program. A ring write into a program SRAM waits while a load uses that SRAM,
-for at most ``M`` cycles. A write to any word of the loaded query sets the
-stale bit, so the next document of that query loads again, while the open
-document keeps the program it loaded.
+program. A ring write into a program SRAM waits while a load that has
+started uses that SRAM, for at most ``M`` cycles. A write to any word of the
+loaded query sets the stale bit, so a start beat of that query that enters
+the input register after the write loads again, while the open document
+keeps the program it loaded.
 
 Protocol clean-up
 ~~~~~~~~~~~~~~~~~
@@ -442,14 +443,16 @@ been emptied, and this rule removes them.
 ``feat_last`` comes from a count of ``M`` words on the read side, because
 every document has exactly ``M`` words and the SRAM word has no spare bit. It
 is reset to 0 with the other control registers. A read is issued only from
-registered state. The output register and a two-entry skid behind it hold
-every word read while two transfers are still undecided, so ``feat_ready``
-drives only register enables.
+registered state. Three output entries hold every word read while two
+transfers are still undecided. The ports show the entries in turn through a
+multiplexer under registered selects, one select for each 64-bit lane of
+``feat_data``, so ``feat_ready`` only moves the selects and clears a valid
+bit.
 
 The tag FIFO holds the query and tag of every document from the issue of its
-start beat to the transfer of its last word. It has 16 entries behind the
-output registers ``feat_query`` and ``feat_tag``, 17 documents in all. At
-``M`` = 10 at most 17 documents lie in that interval.
+start beat to the transfer of its last word. It has 16 entries, and the
+output entries carry the query and tag of one more document, 17 documents in
+all. At ``M`` = 10 at most 17 documents lie in that interval.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +461,7 @@ output registers ``feat_query`` and ``feat_tag``, 17 documents in all. At
      - Documents at most
    * - Feature buffer, reserved or stored words (128 = 12 x 10 + 8)
      - 12 whole and one partly read
-   * - Output register and skid, last word not yet taken
+   * - Output entries, last word not yet taken
      - 1
    * - Shadow banks, not yet draining
      - 2
@@ -531,22 +534,21 @@ following order.
      - Status
    * - Unknown command, or a write or read of machine ``M`` or more
      - Malformed
-   * - Status message, or a read of the held read word's address while the
-       core is not in reset
+   * - Status message, or a read whose address word found the read word of
+       that address held and the core out of reset
      - Done
    * - Core domain in reset, as seen through the synchronizer
      - Core in reset
-   * - Ring domain still leaving reset, or holding register in use
+   * - Ring domain still leaving reset, holding register in use, or a read
+       that finds the read word of its address held at its status word
      - Busy
    * - Write
      - Done, request issued
    * - Read of any other address
      - Busy, request issued
 
-A read is answered done only when its address equals that of the read word
-held in the ring domain. A read answered done uses up the held word. Any
-request that is issued, a write or a read of another address, discards the
-held word. A sender must
+A read answered done uses up the held word. Any request that is issued, a
+write or a read of another address, discards the held word. A sender must
 therefore repeat a read answered busy before it reads another address. Two
 senders that read two addresses in turn would otherwise discard each other's
 word for good.
@@ -1023,11 +1025,11 @@ setup uncertainty.
        ``feat_tag``
      - 515 ps out
      - 394.5 ps
-     - Output register
+     - Output entries and selects
    * - ``feat_ready``
      - 515 ps in
      - 394.5 ps
-     - Skid and output register enables
+     - Output selects and entry valid bits
    * - ``ring_in_valid``, ``ring_in_data``
      - 5 ns in
      - 4.97 ns

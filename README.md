@@ -196,8 +196,8 @@ exact bound.
   with. The bench may not reach inside the design, so none of the four has
   a test.
 - A start beat that cuts an open document and also ends a document waits
-  about M cycles for a second free shadow bank, so the 9-cycle latency
-  holds only for well-formed streams.
+  in the input register until a second shadow bank is free, so the 9-cycle
+  latency holds only for well-formed streams.
 - The kit has no antenna rules and no LVS deck; the sign-off traces the
   GDS's metal to the cells' pins instead. The sign-off's DRC samples
   windows of the die (36 of 99 for the tile in tile-signoff-3).
