@@ -11,10 +11,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAMs have a typical view only, so their delays take 10% instead of 5% and their setup and
-# hold times grow by 10%.
+# hold times grow by 10%. The late check factor scales the setup times and the early one the hold times.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # functional mode holds scan shift off
 set_case_analysis 0 [get_ports scan_en]

@@ -11,13 +11,21 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAMs have a typical view only, so their delays take 10% instead of 5% and their setup and
-# hold times grow by 10%.
+# hold times grow by 10%. The late check factor scales the setup times and the early one the hold times.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # scan shift mode
-set_case_analysis 1 [get_ports scan_en]
+# The shift case is held at the scan flops' SE pins and not at the port, because OpenSTA passes no
+# clock edge through a gate whose SE is held at 1. Every clock gate is open in shift. The synthesized
+# netlist has no scan flops yet, and there the case stays at the port.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]]} {
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -62,6 +70,9 @@ set_input_delay {*}$ring_edge -max 2500 [get_ports {scan_in[21]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[21]}]
 set_output_delay {*}$ring_edge -max 2500 [get_ports {scan_out[21]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[21]}]
+# scan_en itself reaches only the clock gates' SE pins, all of them on clk
+set_input_delay {*}$core_edge -max 2500 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
 # resets
 # Both resets are asserted asynchronously and enter a two-flop synchronizer as data. The route to the

@@ -12,8 +12,15 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# scan_en is held high for the whole of shift mode
-set_case_analysis 1 [get_ports scan_en]
+# scan shift mode
+# The shift case is held at the scan flops' SE pins and not at the port, because OpenSTA passes no
+# clock edge through a gate whose SE is held at 1. Every clock gate is open in shift. The synthesized
+# netlist has no scan flops yet, and there the case stays at the port.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]]} {
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # drivers and loads
 # The timing views are written with ::tile_views set, and then the clock pin has no driving cell,

@@ -309,7 +309,6 @@ $(ARRAY_BUILD)/final/fea_array.spef: $(ARRAY_BUILD)/final/fea_array.odb flow/fea
 
 ARRAY_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(ARRAY_BUILD)/final_report/$(mode)_$(corner)/timing.rpt))
 $(ARRAY_BUILD)/final_report/%/timing.rpt: $(ARRAY_BUILD)/final/fea_array.spef flow/fea_array/timing.tcl \
-  flow/common/shift_gates.tcl \
   constraints/fea_array.func.sdc constraints/fea_array.shift.sdc $(TILE_COMMON)
 	$(call openroad,$(ARRAY_BUILD)/final_report/$*.log,flow/fea_array/timing.tcl,\
 	  $(array_env) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call upper,$(word 2,$(subst _, ,$*))))

@@ -177,7 +177,6 @@ TILE_VIEWS := $(TILE_BUILD)/views/fea_tile.lef $(foreach c,ss tt ff,$(TILE_BUILD
 TILE_REPORT_RUNS := func_ss func_ff shift_ss shift_ff
 $(eval $(call content_stamp,$(TILE_BUILD)/report/inputs.sha,\
   $(TILE_BUILD)/final/fea_tile.odb $(TILE_BUILD)/final/fea_tile.spef flow/fea_tile/report.tcl \
-  flow/common/shift_gates.tcl \
   constraints/fea_tile.func.sdc constraints/fea_tile.shift.sdc $(TILE_COMMON),$(SESSION_SETTINGS) LIBS_FF))
 $(TILE_BUILD)/report/%/groups.rpt: $(TILE_BUILD)/report/inputs.sha
 	$(call openroad,$(TILE_BUILD)/report/$*.log,flow/fea_tile/report.tcl,\

@@ -126,8 +126,9 @@ $(ARRAY_HANDOFF_CHECK)/readback_%.rpt: $(ARRAY_HANDOFF_FILES) $(TILE_HANDOFF)/fe
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_handoff.py --design fea_array --handoff $(ARRAY_HANDOFF) --mode func --corner $* \
 	  --libs '$(LIBS_$(call upper,$*))' --macro-libs '$(ARRAY_SRAM_LIBS)' --block-libs $(TILE_HANDOFF)/fea_tile_$*.lib \
-	  --source-sdc constraints/fea_array.func.sdc --db $(ARRAY_HANDOFF_DB) --tolerance $(HANDOFF_VIEW_TOLERANCE_PS) \
-	  --sdc-tolerance $(HANDOFF_SDC_TOLERANCE_PS) --work $(@D)/$* --report $@.next --threads $(THREADS)
+	  --hold-cells 'fakeram_256x64 fakeram7_64x256' --hold-derate 1.10 --source-sdc constraints/fea_array.func.sdc \
+	  --db $(ARRAY_HANDOFF_DB) --tolerance $(HANDOFF_VIEW_TOLERANCE_PS) --sdc-tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
+	  --work $(@D)/$* --report $@.next --threads $(THREADS)
 	@mv $@.next $@
 
 # read-back of the tile, the same way

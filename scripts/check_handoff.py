@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Reads a level's hand-off files back in plain sta sessions: every SDC file on the netlist, and the
-port timing of the late and early Liberty views, read as one pair, against the extracted netlist under
+"""Reads a level's hand-off files back in plain sta sessions: every SDC file on the netlist, which must
+clock every register and constrain every endpoint, and the port timing of the late and early Liberty views, read as one pair, against the extracted netlist under
 the hand-off SDC, and of that SDC against the project's constraints."""
 
 import argparse
@@ -12,6 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 SCRIPT = Path(__file__).with_name("handoff_ports.tcl")
+HOLD = re.compile(r"^hold (\S+) (\S+) derated (-?[\d.]+) library (-?[\d.]+)$")
 GROUP = re.compile(r"^group (\S+)\s+(input|output)\s+setup (\S+) hold (\S+)$")
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;")
 WARNING = re.compile(r"\b(warning|error)\b", re.I)
@@ -51,11 +52,13 @@ def wrapper(netlist, design, path):
     Path(path).write_text("\n".join(text) + "\n")
 
 
-def session(log, libs, netlist, top, sdc, spef="", db="", report_ports=True, late=(), early=()):
+def session(log, libs, netlist, top, sdc, spef="", db="", report_ports=True, late=(), early=(), clocking=False,
+            hold_cells=()):
     """A plain sta session, or an OpenROAD one on the final database with the project's constraints."""
     environment = dict(os.environ, LIBS=" ".join(libs), NETLIST=netlist, TOP=top, SPEF=spef, SDC=sdc, DB=db,
                        SOURCE_CONSTRAINTS="1" if db else "0", REPORT_PORTS="1" if report_ports else "0",
-                       LATE_LIBS=" ".join(late), EARLY_LIBS=" ".join(early))
+                       LATE_LIBS=" ".join(late), EARLY_LIBS=" ".join(early), CHECK_CLOCKING="1" if clocking else "0",
+                       HOLD_CELLS=" ".join(hold_cells))
     tool = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit"] if db else \
         ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit"]
     with open(log, "w") as stream:
@@ -78,6 +81,30 @@ def constraint_warnings(text, log):
     found = [line for line in section(text, "constraints", log) if WARNING.search(line)]
     if found:
         raise CheckError(f"{len(found)} messages while reading the constraints in {log}: {found[0]}")
+
+
+def clocking(text, log):
+    """Lines of check_setup: unclocked register pins and unconstrained endpoints."""
+    return [line for line in section(text, "clocking", log) if line.strip()]
+
+
+def hold_derates(text, log, cells, derate):
+    """Failures where a listed macro's hold requirement is not its library value times the derate."""
+    found = {}
+    failures = []
+    for line in section(text, "hold", log):
+        match = HOLD.match(line)
+        if not match:
+            raise CheckError(f"unparsed line in {log}: {line}")
+        name, pin, derated, library = match.group(1), match.group(2), float(match.group(3)), float(match.group(4))
+        found[name] = (pin, derated, library)
+        if abs(derated - derate * library) > 0.001 * max(1.0, abs(library)):
+            failures.append(f"{name} {pin}: hold requirement {derated:.4f} ps, library {library:.4f} ps, "
+                            f"not {derate:.2f} times")
+    missing = [name for name in cells if name not in found]
+    if missing:
+        raise CheckError(f"no hold check read at {', '.join(missing)} in {log}")
+    return found, failures
 
 
 def ports(text, log):
@@ -123,6 +150,9 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ps, Liberty view against netlist")
     parser.add_argument("--sdc-tolerance", type=float, required=True,
                         help="ps, hand-off constraints against the project's on the netlist")
+    parser.add_argument("--hold-cells", default="",
+                        help="macros whose hold requirement the constraints derate, checked in this corner's files")
+    parser.add_argument("--hold-derate", type=float, default=1.10)
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, default=3)
@@ -143,8 +173,11 @@ def main():
     for path in kit + macros + blocks + [arguments.source_sdc, arguments.db]:
         require(path)
     lines = []
+    failures = []
+    hold_cells = arguments.hold_cells.split()
 
-    # every hand-off SDC sources nothing and reads without a message on the netlist
+    # every hand-off SDC sources nothing and reads without a message on the netlist, clocks every register
+    # and constrains every endpoint; this corner's files derate the listed macros' hold requirement
     sdc_files = sorted(handoff.glob("*.sdc"))
     if not sdc_files:
         raise CheckError(f"no SDC files in {handoff}")
@@ -154,11 +187,27 @@ def main():
                 raise CheckError(f"{path}:{index} sources a file")
     netlist_libs = kit + macros + blocks
     with ThreadPoolExecutor(arguments.threads) as pool:
+        corner_files = [path for path in sdc_files if path.stem.endswith(f".{arguments.corner}")]
         jobs = {path: pool.submit(session, work / f"read_{path.stem}.log", netlist_libs, netlist, design,
-                                  str(path), report_ports=False) for path in sdc_files}
+                                  str(path), report_ports=False, clocking=True,
+                                  hold_cells=hold_cells if path in corner_files else ())
+                for path in sdc_files}
         for path, job in jobs.items():
-            constraint_warnings(job.result(), work / f"read_{path.stem}.log")
+            log = work / f"read_{path.stem}.log"
+            text = job.result()
+            constraint_warnings(text, log)
             lines.append(f"read without messages: {path.name}")
+            unclocked = clocking(text, log)
+            if unclocked:
+                failures.append(f"{path.name}: check_setup lists {len(unclocked)} lines, the first: {unclocked[0]}")
+            else:
+                lines.append(f"every register clocked, every endpoint constrained: {path.name}")
+            if path in corner_files and hold_cells:
+                found, misses = hold_derates(text, log, hold_cells, arguments.hold_derate)
+                failures += [f"{path.name}: {miss}" for miss in misses]
+                for name, (pin, derated, library) in sorted(found.items()):
+                    lines.append(f"hold requirement {derated:.2f} ps at {pin} ({name}), library {library:.2f} ps: "
+                                 f"{path.name}")
 
     # port timing of the netlist with both constraints, and of the Liberty view
     top = work / f"{design}_view.v"
@@ -188,7 +237,6 @@ def main():
     lines += ["", f"{design} {arguments.mode} at {arguments.corner.upper()}, worst slack in ps; the SDC difference is "
               "the hand-off SDC's slack less the project's, the view difference the views' less the netlist's", header]
     worst = {"sdc": (0.0, ""), "view": (0.0, "")}
-    failures = []
     for group in sorted(names):
         for check in ("setup", "hold"):
             source, handed, viewed = (results[name][group][check] for name in ("source", "handoff", "view"))
@@ -208,7 +256,7 @@ def main():
               f" tolerance {arguments.sdc_tolerance} ps",
               f"worst difference, Liberty views against netlist: {worst['view'][0]:+.2f} ps ({worst['view'][1]}),"
               f" tolerance {arguments.tolerance} ps"]
-    lines += [f"over tolerance: {failure}" for failure in failures]
+    lines += [f"failed: {failure}" for failure in failures]
     lines.append(f"{'FAIL' if failures else 'PASS'} check_handoff {design}")
     Path(arguments.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

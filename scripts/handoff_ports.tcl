@@ -29,6 +29,52 @@ if {$::env(SOURCE_CONSTRAINTS)} {
   set_propagated_clock [all_clocks]
 }
 puts "end constraints"
+
+# every register clocked and every endpoint constrained
+if {$::env(CHECK_CLOCKING)} {
+  with_output_to_variable clocking { check_setup -verbose -no_clock -unconstrained_endpoints }
+  puts "section clocking"
+  puts [string trim $clocking]
+  puts "end clocking"
+}
+
+# hold requirement at one input of each listed macro, with the derate and without it
+if {$::env(HOLD_CELLS) ne ""} {
+  proc library_hold {pin} {
+    with_output_to_variable text [list report_checks -to $pin -path_delay min -format full -digits 4]
+    if {[regexp {(-?[\d.]+)\s+[-\d.]+\s+library hold time} $text -> value]} {
+      return $value
+    }
+    return ""
+  }
+  puts "section hold"
+  foreach name $::env(HOLD_CELLS) {
+    set instance [lindex [get_cells -hierarchical -filter "ref_name == $name" *] 0]
+    if {$instance eq ""} {
+      puts "no instance of $name"
+      continue
+    }
+    set found 0
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        continue
+      }
+      set derated [library_hold $pin]
+      if {$derated eq ""} {
+        continue
+      }
+      set_timing_derate -early -cell_check 1.0 [get_lib_cells */$name]
+      set library [library_hold $pin]
+      puts "hold $name [get_full_name $pin] derated $derated library $library"
+      set found 1
+      break
+    }
+    if {!$found} {
+      puts "no hold check at $name"
+    }
+  }
+  puts "end hold"
+}
 if {!$::env(REPORT_PORTS)} {
   exit
 }

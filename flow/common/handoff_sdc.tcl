@@ -179,6 +179,15 @@ proc plain_lines {call {leave_ports {}}} {
   return [list [join [list $command {*}[lmap word $words {plain_word $word}]]]]
 }
 
+# Pins found by a query, such as the scan flops' SE pins, go out as that query, which reads the same
+# on the netlist, rather than as thousands of names.
+proc pin_query {call line} {
+  set objects [lindex $call end]
+  return [expr {[llength $objects] && [sta::is_object [lindex $objects 0]]
+    && [sta::object_type [lindex $objects 0]] eq "Pin" && [string first {$} $line] < 0
+    && [string first {[get_pins} $line] >= 0}]
+}
+
 # long lines break between port names
 proc wrap {line} {
   set width 100
@@ -230,6 +239,10 @@ foreach {file_name leave_ports} $variants {
     set reason ""
     regexp {;\s*(#.*)$} $line -> reason
     foreach call [dict get $by_line $number] {
+      if {[pin_query $call $trimmed]} {
+        lappend text $trimmed
+        continue
+      }
       foreach plain [plain_lines $call $leave_ports] {
         lappend text "[wrap $plain][expr {$reason eq "" ? "" : " ;$reason"}]"
       }

@@ -15,10 +15,6 @@ read_spef $build/final/fea_array.spef
 set ::clock_tree_built 1
 read_constraints constraints/fea_array.$mode.sdc
 set_propagated_clock [all_clocks]
-if {$mode eq "shift"} {
-  source flow/common/shift_gates.tcl
-  hold_shift_at_flops
-}
 
 set timing $out/timing.rpt
 tee -file $timing {report_worst_slack -max -digits 1}

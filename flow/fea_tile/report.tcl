@@ -12,10 +12,6 @@ read_spef $build/final/fea_tile.spef
 set ::clock_tree_built 1
 read_constraints constraints/fea_tile.$mode.sdc
 set_propagated_clock [all_clocks]
-if {$mode eq "shift"} {
-  source flow/common/shift_gates.tcl
-  hold_shift_at_flops
-}
 require_constrained
 
 # path groups by pipeline stage of the capturing register
