@@ -33,6 +33,7 @@ ci-model:
 	$(PYTHON) -m unittest model/test_fea_model.py
 	$(PYTHON) model/fea_model.py --self-test --case tests/cases/model_cleanup.json --case tests/cases/model_switch.json
 	$(PYTHON) tests/flat_timing/test_parser.py
+	$(PYTHON) tests/handoff/test_readback.py
 
 # CI stops the tile before routing, so the top reads views of the tile after its clock tree
 CI_TILE_VIEWS := $(CI_BUILD)/tile_views

@@ -1,0 +1,7 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_case_analysis 1 [get_ports scan_en]
+set_input_delay -clock clk -max 2500 [get_ports {scan_en scan_in d}]
+set_input_delay -clock clk -min 0 [get_ports {scan_en scan_in d}]
+set_output_delay -clock clk -max 2500 [get_ports {scan_out q[*]}]
+set_output_delay -clock clk -min 0 [get_ports {scan_out q[*]}]
