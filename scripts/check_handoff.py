@@ -12,6 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 SCRIPT = Path(__file__).with_name("handoff_ports.tcl")
+CLOCKING = re.compile(r"^(bounded|unconstrained) (\S+)$")
 HOLD = re.compile(r"^hold (\S+) (\S+) derated (-?[\d.]+) library (-?[\d.]+)$")
 GROUP = re.compile(r"^group (\S+)\s+(input|output)\s+setup (\S+) hold (\S+)$")
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;")
@@ -84,8 +85,15 @@ def constraint_warnings(text, log):
 
 
 def clocking(text, log):
-    """Lines of check_setup: unclocked register pins and unconstrained endpoints."""
-    return [line for line in section(text, "clocking", log) if line.strip()]
+    """Objects that check_setup lists as unclocked or unconstrained and that no path bounds."""
+    found = []
+    for line in section(text, "clocking", log):
+        match = CLOCKING.match(line)
+        if not match:
+            raise CheckError(f"unparsed line in {log}: {line}")
+        if match.group(1) == "unconstrained":
+            found.append(match.group(2))
+    return found
 
 
 def hold_derates(text, log, cells, derate):
@@ -199,7 +207,7 @@ def main():
             lines.append(f"read without messages: {path.name}")
             unclocked = clocking(text, log)
             if unclocked:
-                failures.append(f"{path.name}: check_setup lists {len(unclocked)} lines, the first: {unclocked[0]}")
+                failures.append(f"{path.name}: {len(unclocked)} unclocked or unconstrained, the first {unclocked[0]}")
             else:
                 lines.append(f"every register clocked, every endpoint constrained: {path.name}")
             if path in corner_files and hold_cells:

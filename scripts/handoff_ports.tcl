@@ -31,10 +31,34 @@ if {$::env(SOURCE_CONSTRAINTS)} {
 puts "end constraints"
 
 # every register clocked and every endpoint constrained
+# check_setup also lists an endpoint that only a set_max_delay bounds, as it does the reset
+# synchronizers' first flops, so each listed object counts as bounded when a path to it or from
+# it has a finite slack.
 if {$::env(CHECK_CLOCKING)} {
   with_output_to_variable clocking { check_setup -verbose -no_clock -unconstrained_endpoints }
   puts "section clocking"
-  puts [string trim $clocking]
+  foreach line [split $clocking "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning: There (is|are) \d+ } $name]} {
+      continue
+    }
+    set ports [get_ports -quiet $name]
+    set pins [get_pins -quiet $name]
+    set paths {}
+    if {[llength $ports] && [get_property [lindex $ports 0] direction] eq "input"} {
+      set paths [find_timing_paths -from $ports -path_delay max]
+    } elseif {[llength $ports] || [llength $pins]} {
+      set paths [find_timing_paths -to [concat $ports $pins] -path_delay max]
+    }
+    set bounded 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$slack ne "INF" && abs($slack) < 1e30} {
+        set bounded 1
+      }
+    }
+    puts "[expr {$bounded ? "bounded" : "unconstrained"}] $name"
+  }
   puts "end clocking"
 }
 

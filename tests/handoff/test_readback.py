@@ -27,7 +27,7 @@ def main():
     with tempfile.TemporaryDirectory() as work:
         # the case on the port stops the clock at the gate and the hold derate is missing
         unclocked, found, failures = read_back("readback_shift_port.sdc", work)
-        print(f"case on the port: {len(unclocked)} check_setup lines, hold {found}")
+        print(f"case on the port: {len(unclocked)} unbounded, hold {found}")
         if not any(line.strip() == "c/D" for line in unclocked):
             print("FAIL case on the port: c/D not listed as unconstrained")
             failed += 1
@@ -37,7 +37,7 @@ def main():
 
         # the case on the scan flops' SE pins clocks every register
         unclocked, found, failures = read_back("readback_shift_pins.sdc", work)
-        print(f"case on the SE pins: {len(unclocked)} check_setup lines, hold {found}")
+        print(f"case on the SE pins: {len(unclocked)} unbounded, hold {found}")
         if unclocked or failures:
             print(f"FAIL case on the SE pins: {unclocked + failures}")
             failed += 1
