@@ -9,14 +9,16 @@ east edge and receives query programs over the configuration ring. The port
 behaviour is defined in the Interface document and the design in the
 Clevedon-FEA specification.
 
-The figures below come from release 1.0, the layout of run ``clean-4``
-(``make signoff`` at commit 0a7e8c3 from an empty build folder, run record
-"Fourth clean sign-off run"), unless a figure names another run. Both
-levels of it pass every check of the sign-off command. The top reads
-+14.7 ps of setup slack at SS, +11.4 ps of hold slack at FF and 44.3 ps of
-port register skew at SS, draws 212.8 mW at virus power and drops 1.52% on
-VDD and 1.32% on VSS, and the tile draws 14.98 mW and drops 0.35% and
-0.34%.
+The figures below come from run ``clean-7`` (``make signoff`` at commit
+ed230f8 from an empty build folder, run record "Seventh clean sign-off
+run"), whose hand-off files carry the constraints described here, unless a
+figure names another run. Both levels of it pass every check of the sign-off
+command. The top reads +15.1 ps of setup slack at SS, +14.8 ps of hold slack
+at FF (+13.2 ps at TT) and 36.9 ps of port register skew at SS, draws
+216.1 mW at virus power and drops 1.80% on VDD and 1.34% on VSS, and the tile
+draws 15.16 mW and drops 0.35% and 0.38%. Release 1.0 is the layout of
+``clean-4`` (commit 0a7e8c3). Its hand-off constraints hold ``scan_en`` at
+the pin in shift and do not derate the SRAMs' hold times.
 
 Outline and floorplan
 ---------------------
@@ -184,16 +186,16 @@ Clocks and resets
    * - ``clk``
      - 0.9375 ns (1.0667 GHz)
      - 10 ns
-     - 571.0 / 442.9 / 368.3 ps, 1,795 port registers
+     - 548.1 / 430.2 / 362.1 ps, 1,796 port registers
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 150.0 / 112.2 / 91.5 ps, 183 port registers
+     - 142.8 / 108.2 / 89.6 ps, 183 port registers
 
 The arrivals are counted from the clock pin and come from the clocks check of
-the top's sign-off in ``clean-4``. The ``clk`` port registers lie within
-44.3 ps of their mean at SS (limit 46.9 ps, 5% of the period), 34.0 ps at TT
-and 27.9 ps at FF.
+the top's sign-off in ``clean-7``. The ``clk`` port registers lie within
+36.9 ps of their mean at SS (limit 46.9 ps, 5% of the period), 27.0 ps at TT
+and 21.9 ps at FF.
 The chip clocks the decoder and the scorer to meet the port budgets counted
 from these arrivals (Port timing).
 
@@ -253,7 +255,7 @@ The first access after each reset is served:
 Bench runs ``+test=core_reset`` and ``+test=ring_reset`` assert each reset
 alone in mid-traffic and offer a beat or a ring message in the first cycle
 after it ends. Both pass on RTL and on the synthesized and final netlists in
-the top's sign-off of ``clean-4``. Both resets must be asserted after scan shift, and the
+the top's sign-off of ``clean-7``. Both resets must be asserted after scan shift, and the
 ring carries traffic only in functional mode, with the ``ring_clk`` period
 more than four ``clk`` periods.
 
@@ -276,12 +278,12 @@ are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
      - Mode
      - Outside delay
      - Inside share
-     - Worst setup slack at SS, ``clean-4``
+     - Worst setup slack at SS, ``clean-7``
    * - ``hit_valid``, ``hit_data``
      - both
      - 420 ps in
      - 489.5 ps
-     - +14.7 ps, ``hit_valid`` to ``hit_ready``
+     - +15.1 ps, ``hit_valid`` to ``issue_hits[60]``
    * - ``hit_ready``
      - both
      - 420 ps out
@@ -292,12 +294,12 @@ are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
      - both
      - 515 ps out
      - 394.5 ps
-     - +15.8 ps, ``lane_select[5]`` to ``feat_data[80]``
+     - +34.8 ps, at ``feat_data[196]``
    * - ``feat_ready``
      - both
      - 515 ps in
      - 394.5 ps
-     -
+     - +15.2 ps, to ``u_feature_buffer.lane_select[2]``
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
        ``ring_out_data``
      - both
@@ -314,6 +316,11 @@ are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
      - 2.5 ns
      - 7.47 ns
      -
+   * - ``scan_en``
+     - ``shift``
+     - 2.5 ns in
+     - 7.47 ns
+     -
    * - ``rst_n``, ``ring_rst_n``
      - both
      - none
@@ -323,19 +330,18 @@ are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 2.0 fF.
 The inside share is the period less the outside delay and the setup
 uncertainty. Every output except the feature port is driven by a register.
 The feature outputs come from a three-entry multiplexer of registers under
-registered selects. The worst hold slack at an output is +22.1 ps at FF
-(``feat_data[202]``), and at an input +11.4 ps at FF (``feat_ready`` to
-``u_feature_buffer.out_select[2]``), both in the top's sign-off of
-``clean-4``. The only timing exceptions are the reset inputs and the
-``clk`` to ``ring_clk`` crossings, each bounded to one core period with no
-hold check.
+registered selects. The worst hold slack at an output is +32.3 ps at FF
+(``feat_data[241]``), and at an input +22.6 ps at FF (``scan_in`` to
+``tag_tag[22]``), both in the flow's final timing report of ``clean-7``.
+The only timing exceptions are the reset inputs and the ``clk`` to
+``ring_clk`` crossings, each bounded to one core period with no hold check.
 
 ``hit_ready`` is a register, but its next value depends on the beat offered
 in the same cycle. The input stage compares the query id ``hit_data[99:96]``
 with the loaded query and counts the shadow bank that an end marker
 ``hit_data[101]`` would take, so the path from those bits and ``hit_valid``
-to the ``hit_ready`` register is the longest of the hit interface, with
-+14.7 ps of setup slack at SS in ``clean-4`` (+5.9 ps in
+to the ``hit_ready`` register is one of the longest of the hit interface,
+with +18.3 ps of setup slack at SS in ``clean-7`` (+5.9 ps in
 ``array-signoff-4``, commit 40a34be). The decoder must deliver them within the full 420 ps
 budget. When a start beat of a query other than the loaded one is accepted,
 ``hit_ready`` falls in the next cycle and stays low until that beat leaves
@@ -347,19 +353,16 @@ decoder should send the documents of one query together, since alternating
 queries on documents of 12 beats take up to 26 cycles a document.
 
 The top is signed off with the tiles' timing views. Flat timing of the whole
-array on the final netlists and parasitics of ``clean-4`` (``make
-flat-timing``, commit 0a7e8c3) reads the same worst paths as the views,
-+14.7 ps of setup slack at SS and +11.4 ps of hold at FF, in both modes, and
-a boundary skew of 126.1 ps at SS and 105.7 ps at FF against the
-specification's 30 ps, counted on every endpoint through the tile ports.
-The best boundary skew, 73.4 ps at SS, came from ``array-route-5`` (run
-``flat-route5-all``, commit 0cab518, run record "Boundary skew of
-array-route-5 and what bounds it"). A flat chip-level analysis should
-expect the same. Since commit 1573a30 the flow clocks the boundary
-registers of both levels from branches of their own; its clean run
-``clean-6`` reads 54.6 ps at SS and 55.0 ps at FF of boundary skew, with
-+15.6 ps of setup and +14.8 ps of hold, and is not a release (run record
-"Sixth clean sign-off run"). A balance of each branch leaf on the extracted
+array on the final netlists and parasitics of ``clean-7`` (``make
+flat-timing``) reads the same worst paths as the views, +15.1 ps of setup
+slack at SS and +14.8 ps of hold at FF, in both modes, and a boundary skew
+of 61.0 ps at SS and 60.7 ps at FF against the specification's 30 ps,
+counted on every endpoint through the tile ports. A flat chip-level analysis
+should expect the same. Since commit 1573a30 the flow clocks the boundary
+registers of both levels from branches of their own. The best clean figures,
+54.6 ps at SS and 55.0 ps at FF, came from ``clean-6`` (run record "Sixth
+clean sign-off run"), and release 1.0, before the branches, reads 126.1 ps
+at SS. A balance of each branch leaf on the extracted
 wires at both corners, an ECO option off by default
 (``ARRAY_ECO_BOUNDARY``), read 38.8 ps at SS and 52.3 ps at FF on a
 development run from the routed top of ``clean-6`` (``eco5-2``, commit
@@ -401,22 +404,28 @@ The chains hold 45,176 flops. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. The lengths are those of the flow's chain reports, written
 at placement for the tile of ``tile-route-2`` (commit 32d51f7, run record "Placement with
 scan") and for the top of ``array-route-4`` (commit 40a34be). The scan
-shift of ``clean-4`` passed through every chain.
+shift of ``clean-7`` passed through every chain.
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. Every clock
 gate takes ``scan_en`` as its test enable, so every gate is open during
 shift. Chain 21 shifts on ``ring_clk`` and the others on ``clk``.
 
-``scan_en`` is a static mode signal. Each mode's constraints hold it at a
-constant, so no path from the pin is timed, and it fans out through a buffer
-tree to every scan flop and clock gate. The chip must change ``scan_en`` only
-while both clocks are stopped, or leave it several shift periods to settle
-before the next edge. It must be low in functional mode.
+``scan_en`` is a static mode signal, and it fans out through a buffer tree
+to every scan flop and clock gate. The functional constraints hold the pin at
+0. The shift constraints hold the scan flops' SE pins at 1, found by a query
+on the netlist, and leave the clock gates' SE pins free, because OpenSTA
+passes no clock edge through a gate whose SE is held at 1. The path from the
+pin to the gates is timed in shift with 2.5 ns outside the top and 5 ns
+outside the tile. A chip-level run must keep this form of the case, since a
+case on the pin leaves every register behind a gate without a clock. The
+chip must change ``scan_en`` only while both clocks are stopped, or leave it
+several shift periods to settle before the next edge. It must be low in
+functional mode.
 
-In the top's sign-off of ``clean-4`` the shift mode has +681.9 ps of setup
-slack at SS and +807.9 ps at FF, and +28.8 ps of hold slack at SS and
-+11.4 ps at FF. The scan shift simulation passed through all 22 chains of
-the final netlists of ``clean-4`` (``make scan-shift-array``, with the tile
+In the top's sign-off of ``clean-7`` the shift mode has +687.0 ps of setup
+slack at SS and +810.1 ps at FF, and +16.4 ps of hold slack at SS and
++14.8 ps at FF. The scan shift simulation passed through all 22 chains of
+the final netlists of ``clean-7`` (``make scan-shift-array``, with the tile
 netlist in all eight tiles) and through both chains of the tile's final
 netlist (``make scan-shift-tile``), as it did on earlier layouts (run
 record "Scan shift on the final netlists").
@@ -431,20 +440,20 @@ Power and IR drop
      - Power at TT
      - Source
    * - Virus, whole block
-     - 212.8 mW, SRAMs counted with their Liberty power and the 3 mW each of
+     - 216.1 mW, SRAMs counted with their Liberty power and the 3 mW each of
        the sign-off configuration
-     - Sign-off power check of the top in ``clean-4``, over the sustained
+     - Sign-off power check of the top in ``clean-7``, over the sustained
        window of ``+test=virus`` (6,637.9 to 7,751.3 ns)
    * - Virus, one tile
-     - 14.98 mW
-     - Tile's sign-off in ``clean-4``
+     - 15.16 mW
+     - Tile's sign-off in ``clean-7``
    * - Stream
-     - 135.7 mW of cells (clock network 27.3 mW) and 36.0 mW of SRAMs
-     - ``make idle-power-gate`` on the final netlists of ``clean-4``,
+     - 138.5 mW of cells (clock network 29.8 mW) and 36.0 mW of SRAMs
+     - ``make idle-power-gate`` on the final netlists of ``clean-7``,
        sustained window of ``+test=stream``
    * - Idle, clock running and no hits
-     - 16.4 mW of cells (clock network 51.2% of it) and 36.0 mW of SRAMs,
-       12.07% of the stream run's cell power (limit 15%)
+     - 17.9 mW of cells (clock network 55.3% of it) and 36.0 mW of SRAMs,
+       12.91% of the stream run's cell power (limit 15%)
      - The same run of ``make idle-power-gate``, idle window of
        ``+test=stream``
 
@@ -452,7 +461,7 @@ The sign-off and the stream and idle figures take their activity from
 simulations without cell delays, so glitch power is left out. The stream
 and idle figures come from a gate-level run of the final netlists with the
 final parasitics of both levels. The tiles' clock gates are closed in the
-idle window. All figures are from commit 0a7e8c3.
+idle window. All figures are from ``clean-7``.
 
 The static IR limit is 3% per rail at 1.25 times virus power. The drop
 scales with the current, so the limit is 2.4% at virus power, and the drops
@@ -469,33 +478,33 @@ top's 2.0% from the bumps to the tile pins.
      - VSS
      - Share
    * - ``fea_tile``
-     - Tile sign-off in ``clean-4``
-     - 14.98 mW
+     - Tile sign-off in ``clean-7``
+     - 15.16 mW
      - 0.35% (2.44 mV)
-     - 0.34% (2.35 mV)
+     - 0.38% (2.66 mV)
      - 0.4%
    * - ``fea_array``
-     - Top sign-off in ``clean-4``
-     - 212.8 mW
-     - 1.52% (10.6 mV)
-     - 1.32% (9.24 mV)
+     - Top sign-off in ``clean-7``
+     - 216.1 mW
+     - 1.80% (12.6 mV)
+     - 1.34% (9.36 mV)
      - 2.0%
    * - Sum at virus power
      -
      -
-     - 1.87%
-     - 1.66%
+     - 2.15%
+     - 1.72%
      - 2.4%
    * - Sum at 1.25 x virus power
      -
      -
-     - 2.33%
-     - 2.07%
+     - 2.69%
+     - 2.15%
      - 3%
 
-The top's VDD drop peaks at the program SRAM ``u_program.ram[3]`` and its
-VSS drop at ``u_tile_6``. The maps and the history of every grid and clock
-buffer change are in the run record "IR drop record". The check is static,
+The top's VDD drop peaks at the boundary branch buffer ``clk_edge_mid_2_2``
+and its VSS drop at ``u_tile_6``. The maps and the history of every grid and
+clock buffer change are in the run record "IR drop record". The check is static,
 with ideal supplies at the bump feed points.
 
 Hand-off views
@@ -566,10 +575,13 @@ and clock. The clock-to-output delay and transition tables keep the
 writer's dependence on the load and are shifted as a whole. Setup and hold
 are single values. ``make handoff-check`` reads each corner's pair and the
 netlist under the same constraints and compares their worst slack by port
-group within 5 ps. On the final layouts of ``clean-4`` both levels pass at
-SS, TT and FF with at most 0.01 ps of difference, where the model writer's
-view alone read up to 546.2 ps more setup slack (``rst_n``) and 184.7 ps
-more hold slack (``feat_data``) than the top's netlist at SS.
+group within 5 ps. It also reads every hand-off SDC on the netlist, and
+fails on a register without a clock, an endpoint that no constraint bounds,
+or an SRAM hold time in the corner's files that is not 1.10 times its
+library value. On the final layouts of ``clean-7`` both levels pass at SS,
+TT and FF with at most 0.01 ps of difference. On ``clean-4`` the model
+writer's view alone read up to 546.2 ps more setup slack (``rst_n``) and
+184.7 ps more hold slack (``feat_data``) than the top's netlist at SS.
 
 The views count from the block's clock pins, with the block's own clock
 tree folded into every arc. The chip's clock arrival at ``clk`` and
@@ -619,14 +631,15 @@ Estimates and unchecked items
 
 - The SRAMs have typical timing views only. Paths through them are estimates,
   and the constraints derate their delays by 10% rather than 5% and their
-  setup and hold by 10%. Their power counts as their Liberty power and 3 mW
+  setup and hold by 10%. With the derated hold times the worst SRAM input
+  holds +26.7 ps at FF on ``clean-7``. Their power counts as their Liberty power and 3 mW
   each, so the power and IR figures are estimates. The SRAM simulation
   models are the project's own.
 - The PDK has no antenna rules, so no antenna check was run at either level.
   The chip's antenna check must cover the block.
-- The sign-off's DRC deck runs on a sample of windows. In ``clean-4`` it ran
+- The sign-off's DRC deck runs on a sample of windows. In ``clean-7`` it ran
   on 231 of the top's 1,152 windows and 36 of the tile's 99. The markers in
-  rules that stock blocks break too (199,586 at the top, 13,276 in the tile)
+  rules that stock blocks break too (199,070 at the top, 13,226 in the tile)
   were not judged. The SRAMs entered DRC and LVS as their
   LEF pins.
 - The PDK has no LVS deck. The sign-off traced the GDS's metal and vias to
@@ -635,19 +648,17 @@ Estimates and unchecked items
 - IR drop is static. Dynamic drop and electromigration were not judged.
 - The PDK's extraction rules hold one model, so the slow and fast corners
   are timed with the same parasitics.
-- The flat timing of the whole array exceeds the boundary skew bound: 126.1 ps
-  at SS on ``clean-4`` (commit 0a7e8c3), and 73.4 ps at best on
-  ``array-route-5`` and ``tile-route-3`` (run record "Boundary skew of
-  array-route-5 and what bounds it"). At SS the derate and the kit's early
-  and late pin capacitances on the clock path that a tile's flops and their
-  boundary registers do not share keep every such pair above about 29 ps.
-  Its setup and hold slack, +14.7 ps and +11.4 ps on ``clean-4``, hold the
-  10 ps margin.
-  The boundary branches of ``clean-6`` (commit 1573a30) bring it to
-  54.6 ps at SS, still above the bound, and the ECO option
-  ``ARRAY_ECO_BOUNDARY`` to 38.8 ps at SS and 52.3 ps at FF on the
-  development run ``eco5-2`` (commit 8c75224).
-- The block is not signed off, because of the boundary skew. ``clean-4``,
+- The flat timing of the whole array exceeds the boundary skew bound:
+  61.0 ps at SS on ``clean-7``, 54.6 ps at best on ``clean-6`` (commit
+  1573a30) and 126.1 ps on release 1.0, before the boundary branches. At SS
+  the derate and the kit's early and late pin capacitances on the clock path
+  that a tile's flops and their boundary registers do not share keep every
+  such pair above about 29 ps (run record "Boundary skew of array-route-5
+  and what bounds it"). Its setup and hold slack, +15.1 ps and +14.8 ps on
+  ``clean-7``, hold the 10 ps margin. The ECO option ``ARRAY_ECO_BOUNDARY``
+  brought it to 38.8 ps at SS and 52.3 ps at FF on the development run
+  ``eco5-2`` (commit 8c75224).
+- The block is not signed off, because of the boundary skew. ``clean-7``,
   ``make signoff`` from an empty build folder, gives SIGNOFF PASS at both
   levels and passes every other project script, the hand-off read-back
-  with the view pairs run on its final files after the run.
+  included.

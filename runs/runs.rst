@@ -479,6 +479,36 @@ table.
      - not run
      - not kept
      - not kept
+   * - pre-24, top
+     - 0372ef0, then timed with the constraints of a5b8617
+     - ``fea_array``
+     - GDS, hand-off, sign-off timing only
+     - +15.6
+     - 0
+     - +14.7 (TT); SRAM inputs +35.2 at FF with both check derates
+     - not read
+     - not run
+     - 4,637 (as clean-6)
+   * - clean-7, tile
+     - ed230f8
+     - ``fea_tile``
+     - GDS, sign-off
+     - +44.7
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0
+     - 5,276 (the sign-off's cell area)
+   * - clean-7, top
+     - ed230f8
+     - ``fea_array``
+     - GDS, sign-off
+     - +15.1
+     - 0
+     - +13.2 (TT), +14.8 (FF); SRAM inputs +26.7 at FF
+     - 0
+     - 0 after the ECO
+     - 4,643 (the sign-off's cell area)
 
 Records
 -------
@@ -523,3 +553,4 @@ Records
    boundary_branches
    clean_signoff_6
    boundary_eco
+   clean_signoff_7

@@ -8,9 +8,9 @@ ten feature words of 512 bits. The top (`fea_array`) holds the input stage,
 the broadcast and drain pipelines, eight program SRAMs, four feature SRAMs
 and a configuration ring on its own clock.
 
-![Floorplan of the final layout of clean-6](runs/images/fea_array_floorplan_clean_6.png)
+![Floorplan of the final layout of clean-7](runs/images/fea_array_floorplan_clean_7.png)
 
-*Final layout of clean-6, 477.36 x 238.68 um, drawn from its DEF
+*Final layout of clean-7, 477.36 x 238.68 um, drawn from its DEF
 without wires (`make pictures`, with the boundary branch buffers as a group of their own). The eight tiles stand above and below the
 spine, which holds the program SRAM pairs (P0 to P7) and the feature SRAM
 pairs (F0 to F3). The top's cells, shaded by placed area, lie along the
@@ -20,16 +20,19 @@ edge.*
 
 The block is not signed off yet. It is signed off when one `make signoff`
 from a clean checkout gives SIGNOFF PASS at both levels and every project
-script passes. The latest run, clean-6 (commit 1573a30, an empty build
-folder, THREADS=8, 2 h 11 min), gives SIGNOFF PASS at both levels: the tile
-with +44.7 ps of setup at SS and +15.7 ps of hold at FF, the top with
-+15.6 ps and +14.7 ps, both above the specification's 10 ps of margin.
-Every project script passed but one, the hand-off read-back of both levels
-included. Flat timing holds the margin (+15.6 ps setup, +14.8 ps hold) but
-misses the 30 ps boundary skew: 54.6 ps at SS and 55.0 ps at FF, against
-126.1 ps on clean-5, so `make signoff` fails on that step alone. clean-6 is
-the first clean run of the fourth clock structure, the boundary registers
-of both levels on branches of their own, now the flow's default. Four
+script passes. The latest run, clean-7 (commit ed230f8 with the read-back
+scripts of 4b0988f, an empty build folder, THREADS=8, 2 h 46 min), gives
+SIGNOFF PASS at both levels: the tile with +44.7 ps of setup at SS and
++15.7 ps of hold at FF, the top with +15.1 ps of setup at SS and +13.2 ps
+of hold (at TT; +14.8 ps at FF), all above the specification's 10 ps of
+margin. Its constraints hold the SRAMs' hold times 10% above their library
+values, as their setup times, and its shift constraints hold the scan
+flops' SE pins rather than `scan_en`, so that every register has a clock in
+a plain STA session with the hand-off files. Every project script passed
+but one, the hand-off read-back of both levels included. Flat timing holds
+the margin (+15.1 ps setup, +14.8 ps hold) but misses the 30 ps boundary
+skew: 61.0 ps at SS and 60.7 ps at FF (54.6 and 55.0 ps on clean-6, the
+best clean figures), so `make signoff` fails on that step alone. Five
 attempts have missed the boundary skew, and it stays open with what limits
 it (run record "Sixth clean sign-off run"). The gate-level idle power is
 12.91% of full load. signoff/pending lists every open item with its figure.
@@ -44,7 +47,11 @@ build at both levels (SIGNOFF PASS fea_tile, 27 passed; SIGNOFF PASS
 fea_array, 29 passed). The release is not signed off, because flat timing
 misses the specification's 30 ps boundary skew (126.1 ps at SS, best 73.4 ps
 on array-route-5), which three attempts on this clock structure have
-missed and which signoff/pending lists with its cause.
+missed and which signoff/pending lists with its cause. Its hand-off
+constraints hold `scan_en` at the pin in shift, which leaves every register
+behind a clock gate without a clock in a plain STA session, and do not
+derate the SRAMs' hold times. The hand-off files of clean-7 correct both
+(run record "Seventh clean sign-off run").
 
 | Figure | Tile | Top |
 |---|---|---|
@@ -80,32 +87,32 @@ from a report, a review or a failing test, written in its commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +44.7 ps setup at SS, +15.7 ps hold at FF, routed and extracted, SIGNOFF PASS | tile sign-off of clean-6 | 1573a30 |
-| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +15.6 ps setup at SS, +14.7 ps hold at FF with the tiles' views, SIGNOFF PASS; flat timing of both netlists +15.6 ps and +14.8 ps | top sign-off and `make flat-timing` of clean-6 | 1573a30 |
+| Core clock, tile | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +44.7 ps setup at SS, +15.7 ps hold at FF, routed and extracted, SIGNOFF PASS | tile sign-off of clean-7 | ed230f8 |
+| Core clock, top | 0.9375 ns at SS with OCV, both modes, SS and FF, 10 ps of margin | +15.1 ps setup at SS, +13.2 ps hold at TT and +14.8 ps at FF with the tiles' views, SIGNOFF PASS; SRAM inputs +26.7 ps of hold at FF with their hold times derated by 1.10; flat timing of both netlists +15.1 ps and +14.8 ps | top sign-off and `make flat-timing` of clean-7 | ed230f8 |
 | Hits per cycle | at least 4.0 | 4.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Document interval | at most 12 cycles | 12.000 | bench `+test=stream`, `+test=virus` | b02132d |
 | Hit to machine state | at most 9 cycles | 7 (8 for a start beat behind an inserted end beat) | `make latency` | 744d0d8 |
 | Query switch (exception) | start beat at state by edge M + 11 | 21 | `make latency` | 744d0d8 |
-| SLVT share | at most 35% of cells | 10.7% tile, 3.4% top (final netlists) | `make slvt-final` in clean-6 | 1573a30 |
+| SLVT share | at most 35% of cells | 10.7% tile, 3.5% top (final netlists) | `make slvt-final` in clean-7 | ed230f8 |
 | Tile shape | square within 1.2:1, 56% start | 102.600 x 85.860 um (1.195:1), 56% start | tile-place-2 | dec4f14 |
 | Die outline | 2:1 | 477.36 x 238.68 um | floorplan in `make ci` | dec4f14 |
 | Channels between tiles | at most 10 um | 4.968 um | floorplan in `make ci` | 62a48d7 |
 | Bench mutants caught | at least 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off runs of both levels | 88ef939 |
 | Coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` in `make ci` | 32d51f7 |
-| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.348% (VDD) and 0.380% (VSS) at 15.16 mW; top 1.828% and 1.337% at 216.08 mW; 2.72% and 2.15% at 1.25 x virus power for both levels together | sign-off of clean-6, runs/ir_record.rst | 1573a30 |
-| Idle power | at most 15% of full load | 12.91% on the final netlists, from gate-level activity of the stream run (17.87 mW idle against 138.41 mW sustained, standard cells; the clock network 55.3% of idle cell power); 10.72% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-6 | 1573a30 |
-| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-6 | 1573a30 |
-| Boundary skew | 30 ps at every tile boundary | 54.6 ps at SS and 55.0 ps at FF on every endpoint through the tile ports, fails (126.1 ps at SS on clean-5); five attempts missed it; the fifth, a balance of each top leaf on the extracted wires at both corners, read 38.8 ps at SS and 52.3 ps at FF on development run eco5-2 (commit 8c75224) and is off by default (run records "Sixth clean sign-off run" and "Boundary balance on the extracted wires") | `make flat-timing` in clean-6 | 1573a30 |
+| Static IR drop | 3% at 1.25 x virus power, 2.0% top and 0.4% tile at virus power | tile 0.348% (VDD) and 0.380% (VSS) at 15.16 mW; top 1.802% and 1.337% at 216.13 mW; 2.69% and 2.15% at 1.25 x virus power for both levels together | sign-off of clean-7 (maps of clean-6 in runs/ir_record.rst) | ed230f8 |
+| Idle power | at most 15% of full load | 12.91% on the final netlists, from gate-level activity of the stream run (17.88 mW idle against 138.45 mW sustained, standard cells; the clock network 55.3% of idle cell power); 10.73% with RTL activity on the same netlists | `make idle-power-gate` and `make idle-power` in clean-7 | ed230f8 |
+| Scan | full scan, 22 chains | all 22 chains shift through the final netlists | `make scan-shift-tile`, `make scan-shift-array` in clean-7 | ed230f8 |
+| Boundary skew | 30 ps at every tile boundary | 61.0 ps at SS and 60.7 ps at FF on every endpoint through the tile ports, fails; best clean figures 54.6 and 55.0 ps on clean-6 (commit 1573a30); five attempts missed it; the fifth, a balance of each top leaf on the extracted wires at both corners, read 38.8 ps at SS and 52.3 ps at FF on development run eco5-2 (commit 8c75224) and is off by default (run records "Sixth clean sign-off run" and "Boundary balance on the extracted wires") | `make flat-timing` in clean-7 | ed230f8 |
 
-The tile draws 15.16 mW and the top 216.08 mW at TT over the virus run's
+The tile draws 15.16 mW and the top 216.13 mW at TT over the virus run's
 sustained window, by the sign-off's power check on the extracted final
-netlists of clean-6 (14.98 and 212.78 mW on clean-5, before the boundary
+netlists of clean-7 (14.98 and 212.78 mW on clean-5, before the boundary
 branches).
 
 Cell counts: the tile synthesizes to 34,841 cells and holds 40,899 in its
-final netlist with scan, the clock tree and repair buffers (clean-6). The top without
+final netlist with scan, the clock tree and repair buffers (clean-7). The top without
 its tiles synthesizes to 24,225 cells (the limit for the synthesized
-netlist is 39,000) and holds 33,842 cells in its final netlist (clean-6). The
+netlist is 39,000) and holds 34,015 cells in its final netlist (clean-7). The
 statement of work estimated 24,500 cells a tile, so the tile holds ten
 machines rather than the planned twelve (run record "Trial synthesis of the
 tile").
@@ -118,8 +125,9 @@ exact bound.
 
 ## Open items and known weaknesses
 
-- Boundary skew. Flat timing of clean-6 reads 54.6 ps at SS and 55.0 ps
-  at FF against 30 ps (126.1 and 105.7 ps on clean-5). Five attempts missed
+- Boundary skew. Flat timing of clean-7 reads 61.0 ps at SS and 60.7 ps
+  at FF against 30 ps, and that of clean-6 54.6 and 55.0 ps, the best clean
+  figures (126.1 and 105.7 ps on clean-5). Five attempts missed
   it, the first four: the tile gates on a trunk of their own (array-route-4, 89.9 ps), on
   the regional roots (array-route-5, 73.4 ps), column boundary trees
   (array-route-6, 97.3 ps, not kept), and the boundary registers of both
@@ -140,11 +148,11 @@ exact bound.
   both corners, but left 52.3 ps at FF, since column 3's leaves are late
   at FF where their clock path is mostly wire, and it cost the top's
   output-port setup margin (+4.0 ps flat). No clean run has built it, so
-  the flow's default stays as in clean-6 (run record "Boundary balance on
-  the extracted wires"). With the option off, the ECO stage runs as at
-  commit 1573a30 and the new flavour stage writes an empty list, so clean-6
-  still stands for the flow's default. The column registers near their
-  gates and a split at the column's gates are not built.
+  the flow's default leaves it off (run record "Boundary balance on the
+  extracted wires"). With the option off, the ECO stage runs as at commit
+  1573a30 and the new flavour stage writes an empty list, as in clean-7.
+  The column registers near their gates and a split at the column's gates
+  are not built.
 - The design review's table of the changed clock structure lists eight
   findings, four of them open (C1, C2, C4, C7).
 - A clean top is not repeatable to the cell. In clean-1 the resizer's
@@ -158,7 +166,7 @@ exact bound.
 - The hold ECO's router stops with DRT-1231 where a kept wire meets a pin
   inside a router box that holds none of the pin's access points. The stage
   clears that net's wires and starts the router again, up to six sessions;
-  clean-4 and clean-5 needed two, both on the same pin; clean-6 needed one. The cause inside
+  clean-4 and clean-5 needed two, both on the same pin; clean-6 and clean-7 needed one. The cause inside
   the router was not traced further.
 - The top's paths across a tile edge get 10 ps more hold margin in repair
   and the ECO, because the tile's writer view reads them up to 31 ps better
@@ -175,12 +183,15 @@ exact bound.
   values do not follow the input or clock slew, the reset checks hold only
   under their `set_max_delay -ignore_clock_latency` bound, shift mode has
   no view, and the scan ports that reach the tiles carry the tile writer
-  view's error of up to about 30 ps of hold. The `make signoff` of clean-5
-  and of clean-6 wrote the pairs and passed the read-back inside the run.
+  view's error of up to about 30 ps of hold. The read-back also fails on
+  any register without a clock or endpoint without a constraint under each
+  hand-off SDC, and where the SRAMs' hold times are not derated by 1.10.
+  The `make signoff` of clean-5, clean-6 and clean-7 wrote the pairs and
+  passed the read-back inside the run.
 - Idle power is measured on a gate-level run without delays, so glitch
   power is left out and full load is underestimated.
 - The scan shift passes through all 22 chains of the final netlists of
-  clean-6, as it did on clean-5, clean-4, array-route-5 and tile-route-3. The run script
+  clean-7, as it did on clean-6, clean-5, clean-4, array-route-5 and tile-route-3. The run script
   reports a stopped build step as a failure (run record "Scan shift on the
   final netlists").
 - The top's clock tree still balances its leaves with whole delay buffers
@@ -210,7 +221,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks of both levels, the model's unit tests, the flat timing parser's
-test, the latency probe, the
+test, a test of the hand-off read-back's clock and SRAM hold checks on a
+small netlist, the latency probe, the
 four-state simulation, the tile flow through global placement and its clock
 tree with the early sign-off checks of both levels, and the floorplan check
 with the bump feed points. It takes about 15 minutes.
