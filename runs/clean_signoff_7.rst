@@ -31,7 +31,8 @@ byte, and its top signs off with the same +15.609 ps of setup and
 +14.656 ps of hold. On that build, ``signoff run signoff/fea_array.toml
 --only timing`` passed with the old constraints and with those of a5b8617
 (8 of 8 checks each, the same worst slacks; 29,264 and 29,272 timed
-endpoints, the eight more being the tile gates' SE pins in shift). A
+endpoints, the eight more being the SE pins of the top's tile gates in
+shift). A
 session of the project's own on the extracted top read the worst hold slack
 at any of the 1,660 SRAM input pins:
 
@@ -69,8 +70,8 @@ ed230f8 in a fresh clone with an empty build folder, in a shell started by
 put into the clone before its read-back step began, since ed230f8's version
 counted the reset synchronizers' first flops, which only a
 ``set_max_delay`` bounds, as unconstrained. It started at 01:59 UTC and
-ended at 04:45 UTC (2 h 46 min), beside ``pre-24`` for its first two hours. The
-sign-off command passed at both levels, and every project step passed
+ended at 04:45 UTC (2 h 46 min), beside ``pre-24`` for its first two hours.
+The sign-off command passed at both levels, and every project step passed
 except flat timing, which misses the boundary skew, so ``make signoff``
 exited with status 2 on that step alone.
 
@@ -166,6 +167,10 @@ The boundary skew moved from 54.6 to 61.0 ps with the layout, as the top's
 detailed routing has moved it between clean runs before. Its cause and the
 attempts on it are unchanged (run records "Sixth clean sign-off run" and
 "Boundary balance on the extracted wires").
+
+After the run, ``signoff run --release`` passed on its build at both
+levels (SIGNOFF PASS fea_tile, 27 passed; SIGNOFF PASS fea_array, 29
+passed; record checks 20 of 20 and 21 of 21 against ``runs/signoff.csv``).
 
 Not checked: the SRAM hold at FF was read by the project's own session
 (``report_checks`` to every SRAM input pin) as well as by the sign-off's

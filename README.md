@@ -35,7 +35,9 @@ skew: 61.0 ps at SS and 60.7 ps at FF (54.6 and 55.0 ps on clean-6, the
 best clean figures), so `make signoff` fails on that step alone. Five
 attempts have missed the boundary skew, and it stays open with what limits
 it (run record "Sixth clean sign-off run"). The gate-level idle power is
-12.91% of full load. signoff/pending lists every open item with its figure.
+12.91% of full load. `signoff run --release` passed on clean-7's build at
+both levels (27 and 29 passed). signoff/pending lists every open item with
+its figure.
 
 ## Release 1.0
 
